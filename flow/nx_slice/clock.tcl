@@ -32,8 +32,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$logic_vt \
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own at the leaf level, driven from the net that feeds the nearest leaf buffer.
 # Its clock pins then arrive with the flops without loading a leaf net, whose flops would see the slew.
+# SRAMs are taken in name order, so that the buffers' names do not depend on the handles' addresses.
+set srams [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap iterm $sram_clocks {$iterm getInst}]]
 set index 0
-foreach sram [lsort -unique [lmap iterm $sram_clocks {$iterm getInst}]] {
+foreach sram $srams {
     set pins [lmap iterm $sram_clocks {expr {[$iterm getInst] eq $sram ? $iterm : [continue]}}]
     lassign [[lindex $pins 0] getAvgXY] found x y
     set nearest ""
