@@ -109,6 +109,16 @@ is named in the last column.
      - 0
      - 3,071 um2, 56%
      - nx_slice_route
+   * - nx_slice
+     - rebuilt from a clean checkout, SRAMs sorted by name
+     - final, sign-off
+     - +57.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 3,031 um2, 56%
+     - rebuild
    * - fathom_nx
      - estimated 120 x 60 um slice
      - placement
@@ -229,3 +239,23 @@ is named in the last column.
      - 0 (88 M4.S.2 in the first whole run, from the drawn SRAM pins; 0 after they were shortened)
      - 1,420 um2
      - fathom_nx_route
+   * - fathom_nx
+     - rebuilt from a clean checkout, slice GDS looked up too early
+     - final, sign-off (drc and lvs failed)
+     - +10.1
+     - 0
+     - +1.5
+     - 0
+     - empty slice cell
+     - 1,420 um2
+     - rebuild
+   * - fathom_nx
+     - rebuilt from a clean checkout, slice GDS named
+     - final, sign-off
+     - +10.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 1,420 um2
+     - rebuild

@@ -18,7 +18,7 @@ fathom_nx,exceptions,13
 fathom_nx,hold_slack_ns,0.00152
 fathom_nx,max_delays_ns,1.176
 fathom_nx,period_ns,1.176
-fathom_nx,power_mw,97.8411
+fathom_nx,power_mw,99.5299
 fathom_nx,setup_slack_ns,0.010115
 fathom_nx,synth_cells,7503
 fathom_nx,timed_endpoints,15079
@@ -39,10 +39,10 @@ nx_slice,core_area_um2,5490.16
 nx_slice,die_area_um2,5834.36
 nx_slice,excepted_endpoints,0
 nx_slice,exceptions,1
-nx_slice,hold_slack_ns,0.003995
+nx_slice,hold_slack_ns,0.00357
 nx_slice,period_ns,1.176
-nx_slice,power_mw,18.6075
-nx_slice,setup_slack_ns,0.057203
+nx_slice,power_mw,18.6077
+nx_slice,setup_slack_ns,0.057779
 nx_slice,synth_cells,13337
 nx_slice,timed_endpoints,13968
-nx_slice,wire_length_um,115398
+nx_slice,wire_length_um,115389

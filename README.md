@@ -18,11 +18,11 @@ in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and t
 
 ## Status
 
-RTL is frozen, and the outline with it: 164.538 x 246.780 um. Both levels give SIGNOFF PASS in a whole
-sign-off run, and the project's own checks pass, so the design is signed off at its targets. `signoff/pending`
-is empty. Slice figures come from the slice's whole run at commit 5950a84 (its layout is that of commit 5551ebf,
-unchanged since), top figures from the top's whole run at commit 7209ec4, whose layout is the one signed off, and the
-project's own checks from runs on the same databases.
+RTL is frozen, and the outline with it: 164.538 x 246.780 um. Both levels give SIGNOFF PASS, and the project's
+own checks pass, so the design is signed off at its targets. `signoff/pending` is empty. The figures below come from
+`make signoff` run in a clean checkout of commit f863fb8, which rebuilt both levels to GDS, gave SIGNOFF PASS at
+each level and passed every project check (`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded
+by whole sign-off runs on the same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,13 +31,13 @@ project's own checks from runs on the same databases.
 | Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | bench `single_port` |
 | Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | `make latency` (bench `workload`) |
 | Dispatch after completing token | 9 to 14 cycles without contention | 11 in 12 of 12 | `make latency` (bench `workload`) |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +57.2 ps | sign-off of nx_slice |
-| Slice hold slack, FF | >= 0 | +4.0 ps | sign-off of nx_slice |
-| Top setup slack, func, xoff and shift, SS | >= 0 | +10.1 ps (func), +53.3 ps (xoff), +935.8 ps (shift) | sign-off of fathom_nx |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +57.8 ps | sign-off of nx_slice |
+| Slice hold slack, FF | >= 0 | +3.6 ps | sign-off of nx_slice |
+| Top setup slack, func, xoff and shift, SS | >= 0 | +10.1 ps (func), +53.8 ps (xoff), +935.8 ps (shift) | sign-off of fathom_nx |
 | Top hold slack, every mode, FF | >= 0 | +1.5 ps | sign-off of fathom_nx |
-| Flat timing across both levels | >= 0 | setup +6.9 ps, hold +1.5 ps | `make flat-timing` |
-| Slice and top registers' mean clock arrival | one mean | within 9.7 ps at SS | `make flat-timing` |
-| Static IR drop, slice | <= 0.5% | 0.34% | sign-off of nx_slice |
+| Flat timing across both levels | >= 0 | setup +7.1 ps, hold +1.5 ps | `make flat-timing` |
+| Slice and top registers' mean clock arrival | one mean | within 10.4 ps at SS | `make flat-timing` |
+| Static IR drop, slice | <= 0.5% | 0.35% | sign-off of nx_slice |
 | Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.77% (worst net) | sign-off of fathom_nx |
 | Slice utilization | 53% | 55.2% | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | `make utilization` |
@@ -56,7 +56,9 @@ What is left to watch:
 - The top's first whole run on this layout found 88 M4.S.2 markers, which came from the SRAM supply pins that
   the GDS step draws over the slices (the kit's SRAMs have no layout). The pins now stop at their last via
   pad, and the signed-off run finds none.
-- Hold at FF has 1.5 ps to spare at the top and 4.0 ps in the slice, a thin margin.
+- Hold at FF has 1.5 ps to spare at the top and 3.6 ps in the slice, a thin margin.
+- Runs repeat exactly at the pinned thread counts. Two rebuilds from clean checkouts wrote byte-identical
+  databases at every stage of both levels, once the slice's SRAMs were taken in name order in the clock stage.
 - The UPF is read by no tool of this flow. The clamps are RTL logic and are tested and proved as such.
 - Five surviving mutants cannot change any behaviour that the specification fixes. They and the other
   known gaps of the verification are listed in the specification, section Listed weaknesses.
