@@ -27,16 +27,31 @@ fathom_nx-synth: $(TOP_BUILD)/1_synth.v
 fathom_nx-floorplan: $(TOP_BUILD)/2_floorplan.odb
 fathom_nx-place: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/setup.tcl $(SLICE_LEF)
+# CONTENT STAMPS
+# Each stage depends on a stamp of its inputs' checksums (content_stamp, as in the slice's flow), so a fresh
+# checkout of the same files reruns no stage. Every stage sources the block setup, which reads the slice's views.
+TOP_SETUP  := $(TOP_FLOW)/setup.tcl $(FLOW_COMMON)/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+TOP_TIMING := $(TOP_FLOW)/flow.sdc $(TOP_SDC)
+
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/scan.tcl $(TOP_SETUP) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SETUP) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
+	$(content_stamp)
+
+# STAGES
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)
 	RTL_FILES="$(TOP_RTL)" yosys -c $(TOP_FLOW)/synth.tcl > $(TOP_BUILD)/1_synth.log 2>&1
 	$(OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/1_scan.log 2>&1
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(SLICE_LEF) \
-		$(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/flow.sdc $(TOP_SDC)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 	$(OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/3_place.log 2>&1
 
 # BUMP TABLE
@@ -49,7 +64,10 @@ fathom_nx-bumps: $(TOP_BUILD)/2_floorplan.odb
 .PHONY: fathom_nx-cts
 fathom_nx-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/flow.sdc $(TOP_SDC) $(SLICE_LIB_SLOW)
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
 	$(OPENROAD) $(TOP_FLOW)/clock.tcl > $(TOP_BUILD)/4_cts.log 2>&1
 
 # LAYOUT PICTURE
@@ -69,21 +87,34 @@ fathom_nx-eco: $(TOP_BUILD)/5_3_eco.odb
 fathom_nx-final: $(TOP_BUILD)/6_final.odb
 fathom_nx-gds: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TOP_SETUP) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_SETUP) \
+		$(TOP_TIMING) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.inputs
 	$(OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.inputs
 	$(OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1
 
 # The ECO stage runs on every build. It repairs what the routed parasitics show and leaves a clean database as it is.
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.inputs
 	INPUT_DB=$(TOP_BUILD)/5_2_route.odb OUTPUT_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/5_2_extract.log 2>&1
 	$(OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
 	@grep '^eco:' $(TOP_BUILD)/5_3_eco.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.inputs
 	$(OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/6_final.log 2>&1
 
 # GDS
@@ -101,8 +132,13 @@ TOP_GDS_IN := $(TOP_CELL_GDS) $(TOP_SLICE_GDS)
 # The slices' SRAMs have no layout either, so their M4 supply pins are drawn into the top cell from the kit's LEF.
 SLICE_SRAM_LEFS := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_FLOW)/sram_pins.py
+# The slice's GDS is counted in the stamp without being a prerequisite.
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_FLOW)/sram_pins.py FORCE
 	@test -s $(TOP_SLICE_GDS) || { echo "FAILED: $(TOP_SLICE_GDS) is missing, make nx_slice-gds first"; exit 1; }
+	@md5sum $(filter-out FORCE,$^) $(TOP_SLICE_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_LEFS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fathom_nx -rd in_def=$(TOP_BUILD)/6_final.def \
