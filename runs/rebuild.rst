@@ -67,3 +67,11 @@ The third rebuild gave SIGNOFF PASS at both levels and passed every project chec
 The top's figures did not move. The slice's abstract is the same, and the top's worst setup path (to the pwr_req
 port) and worst hold path (into the AXI read data on cfg_clk) lie in the top's own logic. The slice's Liberty
 values moved by up to 3.2 ps against the earlier build.
+
+Fourth rebuild, commit 8e4b0db
+------------------------------
+
+The top's make rules were moved from file dates to content stamps, and ``make signoff`` was run once more in a
+clean checkout. Every database of both levels was byte-identical to the third rebuild's, both levels gave SIGNOFF
+PASS with the same figures, and every project check passed again.
+

@@ -20,8 +20,9 @@ in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and t
 
 RTL is frozen, and the outline with it: 164.538 x 246.780 um. Both levels give SIGNOFF PASS, and the project's
 own checks pass, so the design is signed off at its targets. `signoff/pending` is empty. The figures below come from
-`make signoff` run in a clean checkout of commit f863fb8, which rebuilt both levels to GDS, gave SIGNOFF PASS at
-each level and passed every project check (`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded
+`make signoff` run in clean checkouts of commits f863fb8 and 8e4b0db, which rebuilt both levels to GDS, gave
+SIGNOFF PASS at each level and passed every project check, with byte-identical databases and the same figures
+(`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded
 by whole sign-off runs on the same databases.
 
 | target | limit | measured | run |
