@@ -22,8 +22,8 @@ RTL is frozen, and the outline with it: 164.538 x 246.780 um. Both levels give S
 own checks pass, so the design is signed off at its targets. `signoff/pending` is empty. The figures below come from
 `make signoff` run in clean checkouts of commits f863fb8 and 8e4b0db, which rebuilt both levels to GDS, gave
 SIGNOFF PASS at each level and passed every project check, with byte-identical databases and the same figures
-(`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded
-by whole sign-off runs on the same databases.
+(`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded by whole sign-off runs on the
+same databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
