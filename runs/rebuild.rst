@@ -16,20 +16,21 @@ The slice gave SIGNOFF PASS and the top failed two checks::
 Setup and hold of the top were those of the signed-off run to the last digit (+10.115 ps and +1.52 ps), so only
 the GDS was at fault. The top's GDS rule looked for the slice's GDS with a ``wildcard`` when make read its files.
 In a single make from a clean checkout the slice's GDS does not exist at that time, so the top was streamed with
-an empty ``nx_slice`` cell. The rule now names the file, and fails when it is missing when the rule runs.
+an empty ``nx_slice`` cell. The rule now names the file and stops with an error if it is missing.
 
 The slice's routed netlist also differed from the earlier build in 8 lines. The clock stage sorts the three SRAMs
 before it gives each a clock buffer, and the sort was on database handles, whose text follows memory addresses.
-The buffers were named in another order, the router met the nets in another order, and slice slacks moved by
-about half a picosecond. The SRAMs are now sorted by instance name.
+The buffers were named in another order, the router met the nets in another order, and the slice's slacks moved by
+up to 1.5 ps (setup +58.7 ps, hold +3.5 ps). The SRAMs are now sorted by instance name.
 
 Second and third rebuilds
 -------------------------
 
 The second rebuild (commit 52e4d4a, SRAMs sorted by name) and the third (commit f863fb8, the GDS rule fixed as
 well) wrote byte-identical databases at every stage of both levels (synthesis, floorplan, placement, clock tree,
-detailed routing and the final stage) and identical slice Liberty views. The second was stopped in the top's sign-off, since it still had the old GDS rule. Two
-clock stages run side by side from one placed database also wrote the same ``4_cts.odb``.
+detailed routing and the final stage) and identical slice Liberty views. The second was stopped in the top's
+sign-off, since it still had the old GDS rule. Two clock stages run side by side from one placed database also
+wrote the same ``4_cts.odb``.
 
 The third rebuild gave SIGNOFF PASS at both levels and passed every project check that ``make signoff`` runs::
 
