@@ -896,16 +896,16 @@ Cell budgets
    :widths: 35 20 20 25
 
    * - Item
-     - Plan
+     - First estimate
      - Limit
      - First synthesis
    * - nx_slice cells
      - 22,000
-     - 44,000
+     - 27,000
      - 13,337 (10,727 logic, 2,608 flops)
    * - fathom_nx own cells
      - 13,000
-     - 26,000
+     - 15,000
      - 7,511
    * - all levels
      - 101,000
@@ -923,7 +923,8 @@ at 96 before scan and buffering. We set FIRE_DEPTH to 96, the accepted depth tha
 comes nearest 22,000 cells, and added no logic to reach a size. The 22,000 figure
 would need a depth of about 230. The top is smaller than planned for the same
 reason that every unit is smaller than its estimate, and its east column is sized
-from what it holds. The counts are from the synthesis runs of the slice and top
+from what it holds. The planned sizes are now those of the first synthesis, and each
+level's cell limit is twice that count (27,000 and 15,000). The counts are from the synthesis runs of the slice and top
 flows (``make nx_slice-synth fathom_nx-synth``).
 
 Memories

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000                  # ceiling: twice the planned 13,000 of the top's own logic
+cells = 15000                  # ceiling: twice the 7,503 cells of the first synthesis (planned size corrected from 13,000)
 
 [limits]
 ir_drop_pct = 1.9              # the top's share of 3% at 1.25x peak power (2.4% at the workload's power)
@@ -60,3 +60,23 @@ min = 1.0
 [[goal]]
 figure = "bench_dispatch_rate" # dispatches per cycle, steady state of the workload
 min = 1.0
+
+[[goal]]
+figure = "bench_value_write_latency_min"  # value write at the east pins exactly 8 cycles after acceptance
+min = 8
+
+[[goal]]
+figure = "bench_value_write_latency_max"
+max = 8
+
+[[goal]]
+figure = "bench_dispatch_latency_min"     # never before the completing token's value write
+min = 8
+
+[[goal]]
+figure = "bench_dispatch_latency_max"     # within 14 cycles without contention
+max = 14
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 164.538 x 246.780 um, 3:2, long edges west and east
+max = 40604.7

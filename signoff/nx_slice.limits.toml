@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                  # ceiling: twice the planned 22,000
+cells = 27000                  # ceiling: twice the 13,337 cells of the first synthesis (planned size corrected from 22,000)
 
 [limits]
 ir_drop_pct = 0.5              # the slice's share of 3% at 1.25x peak power (2.4% at the workload's power)
@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"        # slice outline at RTL freeze: 106.974 x 54.540 um, drawn at 53% utilization
+max = 5834.4

@@ -43,8 +43,10 @@ same databases.
 | Slice utilization | 53% | 55.2% | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | `make utilization` |
 | SLVT share | <= 28% per level | slice 0.2%, top 0.0% | `make slvt-share` |
-| Slice cells | about 22,000 (ceiling 44,000) | 13,337 synthesized | sign-off of nx_slice |
-| Top cells | about 13,000 (ceiling 26,000) | 7,503 synthesized | sign-off of fathom_nx |
+| Slice cells | at most 27,000 (twice the first synthesis) | 13,337 synthesized | sign-off of nx_slice |
+| Top cells | at most 15,000 (twice the first synthesis) | 7,503 synthesized | sign-off of fathom_nx |
+| Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | sign-off of nx_slice |
+| Top outline, fixed at RTL freeze | at most 40,604.7 um2 (164.538 x 246.780 um) | 40,604.69 um2 | sign-off of fathom_nx |
 | Mutants caught, all and control | >= 85%, >= 70% | 93%, 100% (top) | sign-off of fathom_nx |
 | Coverage, lines and branches | >= 90% | 100%, 97.9% | sign-off of fathom_nx |
 | DRC and LVS, both levels | no marker, no fault | none | sign-off of each level |
