@@ -167,3 +167,10 @@ targets-selftest:
 	  LATENCY_LOG=tests/cases/latency_late_value_write.txt LATENCY_DIR=$(SELFTEST_DIR)/latency,^FAIL .*value-write latency)
 	$(call expect_failure,latency_missing,python3 scripts/latency.py $(SELFTEST_DIR)/missing.log,^FAIL .*workload run)
 	@echo "targets-selftest: every case failed as expected"
+
+# PATH REPORTS
+# The worst paths of each level, taken from the last sign-off run for the run records.
+.PHONY: path-reports
+path-reports:
+	python3 scripts/path_report.py build/signoff/nx_slice nx_slice > runs/nx_slice_paths.txt
+	python3 scripts/path_report.py build/signoff/fathom_nx fathom_nx > runs/fathom_nx_paths.txt
