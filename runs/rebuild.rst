@@ -65,9 +65,11 @@ The third rebuild gave SIGNOFF PASS at both levels and passed every project chec
      - 1.77%
      - 1.77%
 
-The top's figures did not move. The slice's abstract is the same, and the top's worst setup path (to the pwr_req
-port) and worst hold path (into the AXI read data on cfg_clk) lie in the top's own logic. The slice's Liberty
-values moved by up to 3.2 ps against the earlier build.
+The top's figures did not move. The slice's abstract is the same, and the top's worst setup path (a
+clock-gating check on the fire FIFOs of the merge) and worst hold path (a scan input among the value-write
+registers) lie in the top's own logic. The slice's Liberty values moved by up to 3.2 ps against the earlier build.
+An earlier version of this record named the pwr_req port as the worst setup path. That was the first path of the
+flow's report, which lists the path-delay group first, and not the worst one (``runs/fathom_nx_paths_c55baf3.txt``).
 
 Fourth rebuild, commit 8e4b0db
 ------------------------------
