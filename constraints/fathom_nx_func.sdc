@@ -8,6 +8,14 @@ create_clock -name cfg_clk -period 2352 -waveform {0 1176} [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chip holds the cfg_clk pin within 40 ps of the core_clk pin, early or late, since cfg_clk comes from a
+# divider outside the block. Every crossing between the two clocks carries that offset on top of the common
+# uncertainty, in both directions and for setup and hold alike.
+set_clock_uncertainty -setup 75 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 75 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # OCV DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -486,6 +486,49 @@ and a small tree for the AXI logic at the north end of the column, balanced to t
 same mean arrival as core_clk. Both clocks are defined from a rising edge at time
 zero and are timed together. Paths between them are timed at one core period.
 
+Offset between the clock pins
+-----------------------------
+
+cfg_clk is made by a divider in the chip's clock tree, so its pin can arrive
+early or late against the core_clk pin. The block has no synchronizer between the
+two clocks, and an offset at the pins takes its size from the setup slack of one
+direction of crossing and the hold slack of the other. The sign is not known, so
+we apply it to both directions, for setup and for hold, as an inter-clock
+uncertainty on top of the common 35 ps and 8 ps.
+
+The crossings are the AXI requests into core_clk registers (456 endpoints) and
+the read data and responses back into cfg_clk registers (39 endpoints). With no
+offset constrained, the signed-off layout of commit c55baf3 gave these worst
+slacks (sign-off parasitics, func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Setup, SS
+     - Hold, FF
+   * - cfg_clk to core_clk
+     - +105.5 ps
+     - +26.3 ps
+   * - core_clk to cfg_clk
+     - +738.3 ps
+     - +3.1 ps
+
+Hold can be bought with buffers on the short paths, whose setup slack is large,
+but the setup side of the cfg_clk to core_clk crossing is fixed by the logic
+between the request registers and the core_clk registers. We keep about 60 ps of
+its 105 ps for the hold buffers that the same endpoints take and for the changes
+of routing, which leaves 40 ps. The chip therefore holds the cfg_clk pin within
+40 ps of the core_clk pin, early or late, at every corner. That is twice the
+mismatch that two balanced branches of a tree and the divider's clock-to-output
+spread over corners are expected to give, so the chip can meet it without tuning.
+
+The SDC of every mode sets an uncertainty of 75 ps for setup and 48 ps for hold
+between the two clocks in both directions (35 ps and 8 ps plus 40 ps). The flow
+repairs hold against it, and the worst crossing slacks of the signed-off layout
+are given in the integration notes.
+
 Clock-pin slew is held to 60 ps at the typical corner, the sign-off limit for
 ASAP7.
 

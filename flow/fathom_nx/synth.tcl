@@ -31,6 +31,10 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 # CLOCK GATES
 # Registers that share an enable get an ICG. Its scan enable is tied low here and joined to scan_en with the
 # scan flops.
+# The fire FIFOs shift on every merge pop, which waits for the ready queues' full check, so their enable arrives
+# late in the cycle. At an ICG it was checked against the gate's early clock, about 160 ps ahead of the flops, and
+# set the top's worst setup slack. Those entries keep their enable as a mux ahead of each flop.
+yosys dffunmap -ce-only fathom_nx/c:u_fire_merge.gen_fifo*
 yosys clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # FLOPS
