@@ -50,21 +50,9 @@ clean:
 # WHOLE SIGN-OFF
 # Rebuilds both levels from the checkout to GDS, ECO stages included, then runs the sign-off command on each level
 # and the project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff handoff
+.PHONY: signoff
 
 signoff: nx_slice-gds nx_slice-eco nx_slice-views fathom_nx-gds
 	signoff run signoff/nx_slice.toml -j $(THREADS)
 	signoff run signoff/fathom_nx.toml -j $(THREADS)
 	$(MAKE) check-floorplan-top sims targets
-
-# HAND-OFF VIEWS
-HANDOFF := build/handoff
-
-handoff: nx_slice-gds nx_slice-views fathom_nx-gds
-	mkdir -p $(HANDOFF)/nx_slice $(HANDOFF)/fathom_nx
-	cp build/nx_slice/6_final.gds build/nx_slice/6_final.v build/nx_slice/6_final.spef $(HANDOFF)/nx_slice/
-	cp build/nx_slice/views/nx_slice.lef build/nx_slice/views/nx_slice_*.lib $(HANDOFF)/nx_slice/
-	cp constraints/nx_slice_*.sdc upf/nx_slice.upf $(HANDOFF)/nx_slice/
-	cp build/fathom_nx/6_final.gds build/fathom_nx/6_final.v build/fathom_nx/6_final.spef $(HANDOFF)/fathom_nx/
-	cp constraints/fathom_nx_*.sdc upf/fathom_nx.upf flow/fathom_nx/bumps.csv $(HANDOFF)/fathom_nx/
-	ls -l $(HANDOFF)/*
