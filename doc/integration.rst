@@ -143,32 +143,210 @@ chip's bump plan must follow it. ``make handoff`` copies it with the other views
 Hand-off views
 ==============
 
-make builds every view from a clean checkout.
+``make handoff`` gathers the views that chip integration receives under
+``build/handoff``, one folder for each level, and writes a manifest beside them.
+Views that the flow already writes are copied. The top's abstract and Liberty,
+the power-aware netlists and the hand-off Liberty files are written by stages of
+their own, which rerun only when the content of an input changes, as the flow's
+stages do. On a finished build the rule therefore reruns no flow stage. It fails
+when any view is missing or empty.
+
+fathom_nx
+---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 18 27 55
 
    * - View
-     - Contents
-   * - nx_slice abstract and GDS
-     - LEF abstract with supply pins on M7, GDS
-   * - fathom_nx GDS
-     - top GDS with the slice placed four times
+     - File
+     - How it is written
+   * - GDS
+     - fathom_nx.gds
+     - Streamed from the final DEF, with the slice's GDS merged.
+   * - Abstract
+     - fathom_nx.lef
+     - write_abstract_lef on the final database. Every layer that the block
+       uses (M1 to M9 and the threshold-voltage implants) is blocked over the
+       whole outline. Signal pins stay on their edges, on M4 at west and east
+       and on M5 at north and south. VDD, VDD_X and VSS have one port for each
+       bump of the bump table, made of the M9 strap lengths of the bump's net
+       under its 16 um pad.
    * - Liberty
-     - timing model of each level at SS, TT and FF
-   * - netlists
-     - final Verilog netlist of each level
-   * - SPEF
-     - extracted parasitics of each level at each corner
-   * - SDC
-     - constraints of each level by mode (func, xoff, shift)
+     - fathom_nx_slow.lib, fathom_nx_typical.lib, fathom_nx_fast.lib
+     - write_timing_model, one session for each corner, from the functional
+       SDC without its set_driving_cell line, with propagated clocks, the final
+       parasitics and the slice's Liberty of the same corner. The supply ports
+       are then written as pg_pins with a voltage map.
+   * - Netlist
+     - fathom_nx.v
+     - The final stage's netlist, fill and tap cells included.
+   * - Power-aware netlist
+     - fathom_nx_pg.v
+     - write_verilog -include_pwr_gnd on the final database, with the ports
+       VDD, VDD_X and VSS. The stage first checks that the slices' VDD pins are
+       on VDD_X, every other power pin on VDD and every ground pin on VSS, and
+       stops on any other connection.
+   * - Parasitics
+     - fathom_nx.spef
+     - The final stage's extraction.
+   * - Constraints
+     - fathom_nx_func.sdc, fathom_nx_xoff.sdc, fathom_nx_shift.sdc
+     - The committed SDC of each mode.
    * - UPF
-     - the two power domains and the isolation
-   * - bump assignment
-     - net, x and y of every bump
-   * - power-cycle record
-     - the result of the power-cycle simulation on the final netlist
+     - fathom_nx.upf
+     - The committed UPF of both domains.
+   * - Bump table
+     - bumps.csv
+     - The committed table, which the bump script generates from the
+       floorplan.
 
-The SRAMs have typical timing views only, so every timing figure that rests on
-them, including the Liberty arcs through them, is an estimate.
+nx_slice
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - How it is written
+   * - GDS
+     - nx_slice.gds
+     - Streamed from the final DEF.
+   * - Abstract
+     - nx_slice.lef
+     - The slice's views stage, as the top reads it. M1 to M6 and the implants
+       are blocked, and VDD and VSS are the M7 straps.
+   * - Liberty
+     - nx_slice_slow.lib, nx_slice_typical.lib, nx_slice_fast.lib
+     - The slice's views stage, written as the top's are, from the slice's
+       functional SDC. The supply ports are then written as pg_pins.
+   * - Netlist
+     - nx_slice.v
+     - The final stage's netlist, fill and tap cells included.
+   * - Power-aware netlist
+     - nx_slice_pg.v
+     - As for the top, with the ports VDD and VSS.
+   * - Parasitics
+     - nx_slice.spef
+     - The final stage's extraction.
+   * - Constraints
+     - nx_slice_func.sdc, nx_slice_shift.sdc
+     - The committed SDC of each mode.
+   * - UPF
+     - nx_slice.upf
+     - The committed UPF.
+
+The power-cycle record is not part of ``build/handoff``. It is kept in
+*Power-cycle simulation*.
+
+Corners and modes
+-----------------
+
+* Liberty covers SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) in
+  the functional mode, at both levels. No Liberty is written for xoff or shift.
+* The kit has one set of extraction rules, so one SPEF serves all three
+  corners. Sign-off's own extraction at SS, TT and FF gives the same file apart
+  from its date line.
+* The SDC files cover func, xoff and shift at the top, and func and shift in the
+  slice.
+* Every arc through an SRAM rests on the kit's typical-only SRAM views at every
+  corner and is an estimate. This holds for the top's SRAMs and for the slices'
+  SRAMs, whose arcs reach the top's Liberty through the slice's.
+
+Notes for integration
+---------------------
+
+* Clocks are propagated, so every Liberty arc includes the block's own clock
+  tree.
+* The minimum clock-tree arc of core_clk in the top's Liberty is not in corner
+  order. It reads 187 ps at SS, 142 ps at TT and 212 ps at FF (rising), while
+  the least insertion at a top register is 333, 249 and 202 ps. It should not be
+  used to balance the chip's tree. The maximum arc (433, 326 and 265 ps) is in
+  order.
+* The SDC files call at_mean_arrival from the SDC library of the sign-off
+  command, and the xoff SDC sources the functional one by its path in the
+  repository. They read as they stand only from the repository's root with that
+  library installed.
+* The abstracts carry no antenna figures. The kit has no antenna rules.
+* The UPF names u_power_seq/iso_open_fire as the isolation signal of every slice
+  output. The value-write clamps are enabled by u_power_seq/iso_open_vw, which
+  the UPF does not name.
+
+Manifest
+--------
+
+``build/handoff/MANIFEST.tsv`` has one row for each view: its path under
+``build/handoff``, its size in bytes, its MD5 checksum, the stage or committed
+file that made it, the commit (``git rev-parse HEAD`` when make ran) and
+whether the tree was clean or dirty. It is written at every run. Because each
+stage reruns whenever an input's content differs, a clean tree means that every
+view follows from that commit's files and the installed tools.
+
+Checks
+------
+
+We ran the checks below by hand on the views of ``make handoff`` at commit
+cba111c. make runs none of them. Its own checks are the supply connections of
+the power-aware netlists, one strap or more under every bump, and no empty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - View
+     - Check
+     - Result
+   * - Abstracts
+     - Read back into OpenROAD with the technology LEF. Pins compared with the
+       final database's ports, and the top's supply ports with the bump table.
+     - Top: 1,510 pins, none missing or of another direction. Every signal pin
+       is on the edge that the specification gives. 15 ports for 15 bumps
+       (VDD 3, VDD_X 4, VSS 8), each on its bump's net, with as many straps as
+       the table's feed points give. Slice: 484 pins, none missing.
+   * - GDS and abstracts
+     - Top cell's extent in KLayout against the abstract's size.
+     - 164.538 x 246.780 um and 106.974 x 54.540 um, equal.
+   * - Liberty
+     - Read into OpenSTA with the abstract. Signal pins compared with the
+       ports. Clock-to-output arcs compared across corners. The top's cell
+       timed in a wrapper at each corner.
+     - Top 1,507 and slice 482 signal pins, none missing, extra or of another
+       direction; supply ports only as pg_pins. Every clock-to-output arc (1,466
+       at the top, 462 in the slice) is slowest at SS and fastest at FF.
+       vw0_valid at 3 fF: 546, 401 and 319 ps.
+   * - Netlists
+     - Both netlists of each level read with the LEFs and linked, supply
+       connections counted.
+     - Top: 299,872 instances in each netlist. VDD 299,868 pins (cells and top
+       SRAMs), VDD_X 4 (the slices), VSS 299,872. Slice: 93,401 instances, VDD
+       and VSS 93,401 pins each. No supply pin is left open.
+   * - Parasitics
+     - Read with the routed netlist, annotation reported, file compared with
+       sign-off's extraction.
+     - Every driver is annotated except the tree's dummy loads, which drive no
+       wire (36 at the top, 218 in the slice). Same as sign-off's files apart
+       from the date line.
+   * - Constraints
+     - Each mode read in OpenSTA with the routed netlist, SPEF and Liberty, at
+       SS and FF, with check_setup.
+     - Every file reads without error, and worst slacks are within 0.2 ps of
+       sign-off's (top func +10.1 ps setup at SS, +1.5 ps hold at FF).
+       check_setup lists pwr_req, which has a set_max_delay bound and no output
+       delay, and in shift 1,584 endpoints that scan_en deselects or holds
+       behind open clock gates, which plain OpenSTA leaves untimed. Sign-off
+       counts none.
+   * - UPF
+     - Names compared with the final netlist.
+     - u_slice0 to u_slice3 and u_power_seq/iso_open_fire exist. OpenROAD's
+       read_upf stops at create_supply_port, so no tool read the files.
+
+Not checked:
+
+* No chip-level LVS, DRC or antenna run has used the abstract or the
+  power-aware netlist, and the power-aware netlist has not been compared with
+  the GDS.
+* The top's Liberty has not been compared with flat timing of the two netlists,
+  and the obstructions of the abstracts have not been compared with the GDS.
+* The pg_pin form of the Liberty was read by OpenSTA alone.

@@ -76,7 +76,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 | `make test` | the CI test (about 5 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through placement, `signoff run --early` on both levels and the floorplan check |
 | `make nx_slice-gds`, `make fathom_nx-gds` | each level to GDS, one database per stage under `build/` |
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks (hours) |
-| `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, UPF and the bump table |
+| `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and the bump table |
 | `make nx_slice-views` | the slice's LEF and Liberty views for the top |
 | `make sim` | every testbench run |
 | `make powercycle scan-shift xcheck` | the netlist simulations |
