@@ -140,6 +140,53 @@ position of each bump, is the generated table of the top's flow
 (``bumps.csv``, written by its bump script from the final floorplan), and the
 chip's bump plan must follow it. ``make handoff`` copies it with the other views.
 
+SRAM layout
+===========
+
+The kit has no layout for its SRAMs. Each level's GDS therefore holds a
+stand-in cell for every SRAM, named as the macro, which draws the macro's LEF
+pins on M4 (GDS layer 40, datatype 0) and nothing else. The cells are the same
+in the slice's GDS and in the top GDS, and no SRAM shape lies in the nx_slice or
+fathom_nx cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 27 16 16 16
+
+   * - Cell
+     - Placed in
+     - Signal pins
+     - Supply rails
+     - Shapes
+   * - fakeregfile_128x64
+     - nx_slice (2), fathom_nx (2)
+     - 210
+     - 88
+     - 298
+   * - fakeram7_128x64
+     - nx_slice (1)
+     - 138
+     - 56
+     - 194
+   * - fakeram_256x64
+     - fathom_nx (2)
+     - 139
+     - 110
+     - 249
+
+* Signal pins are the LEF's 24 by 24 nm squares at the macro's pin edge. They
+  are drawn because sign-off reads a cell with any metal as layout, not as a
+  black box, and traces every routed pin onto that metal.
+* The VDD and VSS rails are the LEF's 96 nm rails, but they start 64 nm from the
+  pin edge instead of 48 nm. Routed wires end on the signal pins, and the
+  shorter rails keep the 40 nm M4 end spacing (M4.S.2) to them. At the far edge
+  the rails end where the LEF's do.
+
+The real SRAM layout is merged by cell name and replaces the stand-ins. Its
+rails must lie under every via that the M5 straps drop onto them. If they start
+at 48 nm, as in the LEF, they come closer to the routed wire ends than M4.S.2
+allows, so the merged GDS must be checked again for that rule.
+
 Hand-off views
 ==============
 

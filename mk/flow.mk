@@ -119,7 +119,8 @@ $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/5_2_route.odb constraints/nx_slice_func.
 		$(FLOW_COMMON)/open.tcl $(FLOW_COMMON)/final.tcl $(SLICE_FLOW)/setup.tcl FORCE
 	$(content_stamp)
 
-$(SLICE_DIR)/gds.inputs: $(SLICE_DIR)/6_final.def $(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt FORCE
+$(SLICE_DIR)/gds.inputs: $(SLICE_DIR)/6_final.def $(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(FLOW_COMMON)/sram_cells.py FORCE
 	$(content_stamp)
 
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SIGNOFF_SPEF) \
@@ -145,13 +146,22 @@ $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/final.inputs
 		openroad -exit -no_init -threads $(SLICE_THREADS) $(FLOW_COMMON)/final.tcl,fill and final,$(SLICE_DIR)/6_final.log)
 
 # The technology file is a run-time copy whose LEF paths count from the DEF's folder, where KLayout looks for
-# them. The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+# them. The kit has no layout for the SRAMs, so their cells are streamed empty and then get stand-in pins from
+# their LEF. The stream is moved into place only once those pins are drawn, so a failed step leaves no GDS that
+# make would take as up to date.
+SLICE_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SLICE_STREAM := $(SLICE_DIR)/6_final_part.gds
+
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(SLICE_DIR)/klayout.lyt --reference-dir $(SLICE_DIR) --lef-files $(SLICE_LEFS)
 	$(call run_stage,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=nx_slice -rd in_def=$(SLICE_DIR)/6_final.def \
 		-rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE_DIR)/klayout.lyt \
-		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,stream,$(SLICE_DIR)/6_final_gds.log)
+		-rd out_file=$(SLICE_STREAM) -r $(FLOW_HOME)/util/def2stream.py,stream,$(SLICE_DIR)/6_final_gds.log)
+	$(call run_stage,klayout -zz -rd gds=$(SLICE_STREAM) -rd lefs="$(SLICE_SRAM_LEFS)" \
+		-r $(FLOW_COMMON)/sram_cells.py,SRAM cells,$(SLICE_DIR)/6_final_sram.log)
+	@cat $(SLICE_DIR)/6_final_sram.log
+	mv $(SLICE_STREAM) $@
 
 $(SLICE_DIR)/7_eco.odb: $(SLICE_DIR)/eco.inputs
 	$(call run_stage,$(SLICE_ROUTED_ENV) INPUT_DB=$(SLICE_DIR)/6_final.odb INPUT_SPEF=$(SLICE_DIR)/6_final.spef \

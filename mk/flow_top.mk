@@ -118,33 +118,39 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.inputs
 	$(OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/6_final.log 2>&1
 
 # GDS
-# Cells stay instances. The slice's layout is merged, and the SRAMs have none in the kit, so their cells stay empty.
+# Cells stay instances. The slice's layout is merged, and the SRAMs have none in the kit, so their cells are streamed
+# empty and then get stand-in pins from their LEF, as in the slice's GDS. The slice's SRAM cells are drawn again
+# from the same LEF, so they stay exactly as the slice's GDS holds them.
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(abspath $(SLICE_LEF))
+TOP_SRAM_LEFS := $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef \
+	$(PLATFORM_LEF)/fakeram7_128x64.lef
 # The slice's GDS is read as it stands and is no prerequisite, so this rule never starts the slice's own rules.
 # It is named here and tested when the rule runs, not looked up when make reads this file, because in a build from
 # a clean checkout it does not exist yet at that time and the top would be streamed with an empty slice cell.
 TOP_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_SLICE_GDS := build/nx_slice/6_final.gds
 TOP_GDS_IN := $(TOP_CELL_GDS) $(TOP_SLICE_GDS)
-
-# The slices' SRAMs have no layout either, so their M4 supply pins are drawn into the top cell from the kit's LEF.
-SLICE_SRAM_LEFS := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+TOP_STREAM := $(TOP_BUILD)/6_final_part.gds
 
 # The slice's GDS is counted in the stamp without being a prerequisite.
-$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_FLOW)/sram_pins.py FORCE
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_SRAM_LEFS) $(FLOW_COMMON)/sram_cells.py FORCE
 	@test -s $(TOP_SLICE_GDS) || { echo "FAILED: $(TOP_SLICE_GDS) is missing, make nx_slice-gds first"; exit 1; }
 	@md5sum $(filter-out FORCE,$^) $(TOP_SLICE_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The stream is moved into place only once the SRAM cells are drawn, as in the slice's rule.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.inputs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_LEFS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fathom_nx -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1
-	klayout -zz -rd gds=$@ -rd lefs="$(SLICE_SRAM_LEFS)" -r $(TOP_FLOW)/sram_pins.py >> $(TOP_BUILD)/6_final_gds.log 2>&1
+	  -rd out_file=$(TOP_STREAM) -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1
+	klayout -zz -rd gds=$(TOP_STREAM) -rd lefs="$(TOP_SRAM_LEFS)" -r $(FLOW_COMMON)/sram_cells.py \
+	  >> $(TOP_BUILD)/6_final_gds.log 2>&1
+	@grep '^sram_cells:' $(TOP_BUILD)/6_final_gds.log
+	mv $(TOP_STREAM) $@
 
 # ROUTED PICTURE
 runs/fathom_nx_route.png: $(TOP_BUILD)/6_final.gds

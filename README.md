@@ -54,9 +54,11 @@ same databases.
 
 What is left to watch:
 
-- The top's first whole run on this layout found 88 M4.S.2 markers, which came from the SRAM supply pins that
-  the GDS step draws over the slices (the kit's SRAMs have no layout). The pins now stop at their last via
-  pad, and the signed-off run finds none.
+- The kit's SRAMs have no layout, so the GDS step of each level draws stand-in pins from their LEF into each
+  SRAM's own cell (*Fathom-NX Integration Notes*, section SRAM layout). These cells replace the supply pins that
+  the signed-off top GDS still holds in its top cell over the slices. Sign-off has not yet been run on GDS with
+  the stand-in cells. The kit's KLayout deck, run by hand over every SRAM at both levels, finds no marker that
+  stock blocks do not have.
 - Hold at FF has 1.5 ps to spare at the top and 3.6 ps in the slice, a thin margin.
 - Runs repeat exactly at the pinned thread counts. Two rebuilds from clean checkouts wrote byte-identical
   databases at every stage of both levels, once the slice's SRAMs were taken in name order in the clock stage.
