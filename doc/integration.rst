@@ -122,7 +122,9 @@ their SRAMs are on VDD_X, which is switched off-chip, so the block has no power
 switch.
 
 * Isolation is ordinary AND logic in the RTL, on VDD, with clamp value 0. The
-  UPF describes it with its two enables, so no isolation cell is inserted.
+  UPF describes it with its two enables, so no isolation cell is inserted. The
+  value writes (vw_valid and vw_data) are clamped by iso_enable_vw, and every
+  other slice output by iso_enable_fire.
 * No level shifter is needed, because both rails are 0.7 V.
 * Nothing is retained. Slice state is lost at every power-down.
 * Signals from the top into the slices are held at their inactive values while
