@@ -72,7 +72,9 @@
       "+test=resets",
       "+test=power",
       "+test=pwrloss",
-      "+test=resets +seed=2 +verilator+rand+reset+2"
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=latency",
+      "+test=slice_resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@
 SIM_DIR := build/tb
 SIM_BIN := $(SIM_DIR)/obj/fathom_nx_tb
 SIM_SEED ?= 1
-SIM_RUNS := workload single_port merge errors backpressure config resets power pwrloss
+SIM_RUNS := workload single_port merge errors backpressure config resets power pwrloss latency slice_resets
 
 SIM_RTL := rtl/nx_pkg.sv $(filter-out rtl/nx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MACROS := $(sort $(wildcard macros/*.sv))

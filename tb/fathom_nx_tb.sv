@@ -233,6 +233,10 @@ module fathom_nx_tb;
   longint  dispatch_latency_min = FOREVER;
   longint  dispatch_latency_max = -1;
   longint  dispatch_latency_samples;
+  longint  uncontended_by_port [4];
+  bit [15:0] uncontended_engines;
+  bit [1:0]  uncontended_epochs;
+  bit [1:0]  uncontended_tables;
 
   // DISPATCH SCOREBOARD
 
@@ -277,6 +281,8 @@ module fathom_nx_tb;
   longint  axi_start_sample;
   longint  axi_end_sample;
   longint  axi_accesses;
+  event    axi_started;
+  bit      axi_start_now;          // the next access starts at the coming cfg_clk edge if it can
 
   // RESET OBSERVATION
 
@@ -470,6 +476,10 @@ module fathom_nx_tb;
       else report_error($sformatf("partition %0d dispatched at edge %0d without contention", partition, latency));
     if (!fire.contended) begin
       dispatch_latency_samples++;
+      uncontended_by_port[partition / 128]++;
+      uncontended_engines[engine] = 1;
+      uncontended_epochs[epoch] = 1;
+      uncontended_tables[partition / 256] = 1;
       if (latency < dispatch_latency_min)
         dispatch_latency_min = latency;
       if (latency > dispatch_latency_max)
@@ -611,7 +621,9 @@ module fathom_nx_tb;
     data_done = 0;
     ready_delay = axi_random_ready ? $urandom_range(2) : 0;
 
-    cfg_tick();
+    if (!(axi_start_now && core_clk === 1'b0 && cfg_clk === 1'b0))
+      cfg_tick();
+    axi_start_now = 0;
     axi_start_sample = sample;
     foreach (fires[i])
       fires[i].contended = 1;
@@ -626,6 +638,7 @@ module fathom_nx_tb;
       axi_arvalid = 1;
       axi_rready = (ready_delay == 0);
     end
+    -> axi_started;
 
     cycles = 0;
     forever begin
@@ -782,6 +795,29 @@ module fathom_nx_tb;
       rdata_last = axi_rdata;
       bready_last = axi_bready;
       rready_last = axi_rready;
+    end
+  end
+
+  // Handshakes as the pins show them, sampled just before each cfg_clk edge
+  longint     axi_taken_sample = -1;
+  longint     axi_answer_sample = -1;
+  longint     axi_valid_sample = -1;
+  logic [1:0] axi_answer_response;
+  logic [31:0] axi_answer_data;
+
+  always @(negedge core_clk) begin
+    if (cfg_clk === 1'b0) begin
+      #(period_ns * 3.0 / 16.0);
+      if ((axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1) ||
+          (axi_arvalid && axi_arready === 1'b1))
+        axi_taken_sample = sample;
+      if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
+        axi_valid_sample = sample;
+      if ((axi_bvalid === 1'b1 && axi_bready) || (axi_rvalid === 1'b1 && axi_rready)) begin
+        axi_answer_sample = sample;
+        axi_answer_response = axi_bvalid === 1'b1 ? axi_bresp : axi_rresp;
+        axi_answer_data = axi_rdata;
+      end
     end
   end
 
@@ -1042,6 +1078,10 @@ module fathom_nx_tb;
   task automatic apply_core_reset(input int cycles);
     @(negedge core_clk);
     #(period_ns / 8.0);
+    hold_core_reset(cycles);
+  endtask
+
+  task automatic hold_core_reset(input int cycles);
     core_rst_n = 0;
     core_reset_edge = sample;
     core_reset_event();
@@ -1063,6 +1103,10 @@ module fathom_nx_tb;
   task automatic apply_cfg_reset(input int cycles);
     @(negedge core_clk);
     #(period_ns / 8.0);
+    hold_cfg_reset(cycles);
+  endtask
+
+  task automatic hold_cfg_reset(input int cycles);
     cfg_rst_n = 0;
     cfg_reset_edge = sample;
     axi_abort = axi_busy;
@@ -1252,6 +1296,79 @@ module fathom_nx_tb;
       port_queue[port].push_back(token);
     end
   endfunction
+
+  // Completions one at a time, each dispatched before the next completing token is accepted, over
+  // every port, engine and epoch and both dispatch-table SRAMs. Masks have one to four inputs.
+  task automatic test_latency();
+    int items [$];
+    int partition;
+    int port;
+    int waited;
+    int completions;
+    bring_up(10, 0, 1, 4);
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int engine = 0; engine < 16; engine++)
+        for (int copy = 0; copy < 2; copy++) begin
+          partition = 128 * slice + 8 * engine + (2 * slice + copy) % 8;
+          plan_mask[partition] = nx_format::random_mask(1 + $urandom_range(3));
+          plan_entry[partition] = random_entry(engine);
+          planned.push_back(partition);
+        end
+    load_tables();
+    load_masks();
+    wait_cycles(10);
+
+    completions = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      items.delete();
+      foreach (planned[i]) begin
+        items.push_back(2 * planned[i]);
+        items.push_back(2 * planned[i] + 1);
+      end
+      items.shuffle();
+      foreach (items[i]) begin
+        partition = items[i] / 2;
+        port = partition / 128;
+        send_set(partition, items[i] % 2);
+        completions++;
+        waited = 0;
+        while ((port_queue[port].size() > 0 || fires.size() > 0) && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        assert (waited < 200)
+          else report_error($sformatf("partition %0d epoch %0d not dispatched within 200 cycles", partition,
+                                      items[i] % 2));
+        wait_cycles($urandom_range(3));
+      end
+    end
+    end_checks();
+    for (int slice = 0; slice < 4; slice++)
+      check_counters(slice);
+
+    $display("uncontended completions by port %0d %0d %0d %0d of %0d", uncontended_by_port[0],
+             uncontended_by_port[1], uncontended_by_port[2], uncontended_by_port[3], completions);
+    $display("uncontended completions cover %0d of 16 engines, %0d of 2 epochs, %0d of 2 table SRAMs",
+             $countones(uncontended_engines), $countones(uncontended_epochs), $countones(uncontended_tables));
+    $display("FIGURE value_write_latency_min %0d", vw_latency_min);
+    $display("FIGURE value_write_latency_max %0d", vw_latency_max);
+    $display("FIGURE value_write_latency_samples %0d", vw_latency_samples);
+    $display("FIGURE dispatch_latency_min %0d", dispatch_latency_min);
+    $display("FIGURE dispatch_latency_max %0d", dispatch_latency_max);
+    $display("FIGURE dispatch_latency_samples %0d", dispatch_latency_samples);
+    assert (vw_latency_samples > 0 && vw_latency_min == VALUE_WRITE_EDGE && vw_latency_max == VALUE_WRITE_EDGE)
+      else report_error("value-write latency not exactly 8 edges");
+    assert (dispatch_latency_samples >= 300 && dispatch_latency_samples == completions)
+      else report_error($sformatf("%0d of %0d completions dispatched without contention, at least 300 needed",
+                                  dispatch_latency_samples, completions));
+    assert (dispatch_latency_min >= DISPATCH_FIRST_EDGE && dispatch_latency_max <= DISPATCH_LAST_EDGE)
+      else report_error($sformatf("dispatch latency %0d to %0d edges, bound %0d to %0d", dispatch_latency_min,
+                                  dispatch_latency_max, DISPATCH_FIRST_EDGE, DISPATCH_LAST_EDGE));
+    assert (uncontended_by_port[0] > 0 && uncontended_by_port[1] > 0 && uncontended_by_port[2] > 0 &&
+            uncontended_by_port[3] > 0 && &uncontended_engines && &uncontended_epochs && &uncontended_tables)
+      else report_error("uncontended dispatches miss a port, engine, epoch or table SRAM");
+  endtask
 
   task automatic test_merge();
     int partition;
@@ -1999,6 +2116,195 @@ module fathom_nx_tb;
       check_counters(port);
   endtask
 
+  // RESETS DURING SLICE ACCESSES
+
+  string       reset_kind_name [3] = '{"core_rst_n", "cfg_rst_n", "both"};
+  int          sweep_offsets [3][2];
+  int          sweep_okay [3];
+  int          sweep_slverr [3];
+  int          sweep_dropped [3];
+  int          sweep_first_cycle [3];
+  logic [1:0]  swept_response;
+  logic [31:0] swept_data;
+  bit          swept_completed;
+  longint      swept_taken;
+  longint      swept_answer;
+  logic [1:0]  swept_answer_response;
+  logic [31:0] swept_answer_data;
+  bit          swept_done;
+
+  // Kind 0 is core_rst_n alone, 1 is cfg_rst_n alone and 2 is both, each at its minimum length.
+  task automatic hold_resets(input int kind);
+    fork
+      if (kind != 1)
+        hold_core_reset(CORE_RESET_CYCLES);
+      if (kind != 0)
+        hold_cfg_reset(CFG_RESET_CYCLES);
+    join
+  endtask
+
+  function automatic void check_answer_bound(input string what, input longint taken, input longint answer);
+    assert (taken >= 0 && answer >= taken && answer - taken <= 16)
+      else report_error($sformatf("%s taken at edge %0d and answered at edge %0d, more than 8 cfg_clk edges",
+                                  what, taken, answer));
+  endfunction
+
+  // A mask read (low half) or commit (high half) of a word that no token uses, with the reset pins
+  // falling the given number of core cycles after the access is presented. An access follows in
+  // the first cycle after the pins rise.
+  task automatic slice_reset_case(input int kind, input bit write, input int offset);
+    int slice;
+    int word;
+    int partition;
+    logic [63:0] value;
+    logic [15:0] address;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit completed;
+    longint reset_edge;
+    longint release_sample;
+    longint last_valid;
+    bit taken;
+    bit answered;
+    string what;
+
+    slice = offset % 4;
+    word = 64 + (7 * offset + 13 * kind + int'(write)) % 64;
+    partition = 128 * slice + word;
+    value = {$urandom, $urandom};
+    address = slice_address(slice, word) + (write ? 16'h4 : 16'h0);
+    what = $sformatf("%s at offset %0d, slice %0d %s", reset_kind_name[kind], offset, slice,
+                     write ? "mask write" : "mask read");
+
+    // Tokens pass a configuration reset untouched
+    if (kind == 1)
+      send_set(planned[offset % planned.size()], offset[0]);
+    if (write)
+      axi_write(slice_address(slice, word), value[31:0], OKAY);
+    axi_taken_sample = -1;
+    axi_answer_sample = -1;
+
+    swept_done = 0;
+    fork
+      begin
+        axi_access(write, address, value[63:32], swept_response, swept_data, swept_completed);
+        swept_taken = axi_taken_sample;
+        swept_answer = axi_answer_sample;
+        swept_answer_response = axi_answer_response;
+        swept_answer_data = axi_answer_data;
+        swept_done = 1;
+      end
+    join_none
+    @(axi_started);
+    #(period_ns * offset);
+    reset_edge = sample;
+    hold_resets(kind);
+    release_sample = sample + 1;
+    last_valid = axi_valid_sample;
+    sweep_offsets[kind][write]++;
+
+    // First cycle after the reset
+    axi_start_now = !axi_busy;
+    axi_transfer(0, address, 0, response, data, completed);
+    if (axi_start_sample <= release_sample)
+      sweep_first_cycle[kind]++;
+    check_answer_bound({what, ", access after the reset"}, axi_taken_sample, axi_answer_sample);
+    wait (swept_done);
+
+    // The access under reset, as the pins show it. The bench stops waiting at a configuration reset,
+    // so an answer after that is taken from the pins.
+    taken = swept_taken >= 0;
+    answered = swept_answer >= 0;
+    if (kind == 0) begin
+      assert (swept_completed)
+        else report_error($sformatf("%s: no response", what));
+      if (swept_completed && swept_taken >= reset_edge + RESET_ENTRY_EDGES)
+        assert (swept_response === SLVERR)
+          else report_error($sformatf("%s: taken at edge %0d after the core reset at %0d, answered %0d", what,
+                                      swept_taken, reset_edge, swept_response));
+    end else begin
+      assert (last_valid < reset_edge + 8)
+        else report_error($sformatf("%s: BVALID or RVALID at edge %0d with cfg_rst_n low since %0d", what,
+                                    last_valid, reset_edge));
+      if (kind == 1 && answered)
+        assert (swept_answer_response === OKAY)
+          else report_error($sformatf("%s: answered %0d with the core running", what, swept_answer_response));
+    end
+    if (answered)
+      check_answer_bound(what, swept_taken, swept_answer);
+    if (!answered)
+      sweep_dropped[kind]++;
+    else if (swept_answer_response === OKAY) begin
+      sweep_okay[kind]++;
+      if (!write)
+        assert (swept_answer_data === model.mask[partition][31:0])
+          else report_error($sformatf("%s: read %h, mask holds %h", what, swept_answer_data,
+                                      model.mask[partition][31:0]));
+    end else if (swept_answer_response === SLVERR) begin
+      sweep_slverr[kind]++;
+      if (!write)
+        assert (swept_answer_data === 0)
+          else report_error($sformatf("%s: SLVERR with data %h", what, swept_answer_data));
+    end else
+      report_error($sformatf("%s: answered %0d", what, swept_answer_response));
+
+    // A configuration reset leaves the slices on, and a write that the pins took is performed.
+    if (kind == 1) begin
+      if (write && taken)
+        model.mask[partition] = value;
+      assert (completed && response === OKAY &&
+              data === (write ? model.mask[partition][63:32] : model.mask[partition][31:0]))
+        else report_error($sformatf("%s: read after the reset answered %0d with %h, mask holds %h", what, response,
+                                    data, model.mask[partition]));
+      axi_read_check(slice_address(slice, word) + (write ? 16'h0 : 16'h4),
+                     write ? model.mask[partition][31:0] : model.mask[partition][63:32], OKAY);
+      drain(2000);
+      return;
+    end
+
+    // A core reset powers the slices down. The word must read zero after power-up, so a write
+    // held over the reset would show.
+    assert (completed && response === SLVERR && data === 0)
+      else report_error($sformatf("%s: slice read after the reset answered %0d with %h", what, response, data));
+    recover_from_core_reset();
+    axi_read_check(slice_address(slice, word), 0, OKAY);
+    axi_read_check(slice_address(slice, word) + 16'h4, 0, OKAY);
+    send_set(planned[offset % planned.size()], offset[0]);
+    drain(2000);
+  endtask
+
+  task automatic test_slice_resets();
+    int length [2];
+    bring_up(10, 2, 4, 4);
+
+    // Undisturbed lengths, from the address phase to the response
+    axi_read_check(slice_address(1, 70), 0, OKAY);
+    length[0] = int'(axi_answer_sample - axi_start_sample);
+    check_answer_bound("mask read", axi_taken_sample, axi_answer_sample);
+    write_slice(1, 70, 64'h0123_4567_89AB_CDEF, OKAY);
+    model.mask[128 + 70] = 64'h0123_4567_89AB_CDEF;
+    length[1] = int'(axi_answer_sample - axi_start_sample);
+    check_answer_bound("mask write", axi_taken_sample, axi_answer_sample);
+    $display("slice mask read takes %0d core cycles and its write %0d, from the address phase to the response",
+             length[0], length[1]);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset <= length[write]; offset++)
+          slice_reset_case(kind, write[0], offset);
+
+    for (int kind = 0; kind < 3; kind++)
+      $display("%s: %0d read and %0d write offsets, answered %0d OKAY, %0d SLVERR, %0d dropped, %0d first-cycle accesses",
+               reset_kind_name[kind], sweep_offsets[kind][0], sweep_offsets[kind][1], sweep_okay[kind],
+               sweep_slverr[kind], sweep_dropped[kind], sweep_first_cycle[kind]);
+
+    for (int port = 0; port < 4; port++)
+      send_rounds(port, 3, 2);
+    end_checks();
+    for (int port = 0; port < 4; port++)
+      check_counters(port);
+  endtask
+
   // POWER
 
   longint pwr_good_rise_sample = FOREVER;
@@ -2163,6 +2469,154 @@ module fathom_nx_tb;
     fires_optional = 1;
   endfunction
 
+  // pwr_good falls at the next core_clk edge, at the given fraction of a period after it.
+  task automatic lose_power(input real phase);
+    loss_phase = phase;
+    loss_pending = 1;
+    wait (!loss_pending);
+    loss_event();
+  endtask
+
+  // After a loss the sequencer is in OFF with CTRL cleared and ERROR.pwr_lost set.
+  task automatic check_loss_outcome(input string where, output logic [31:0] flushed);
+    logic [31:0] data;
+    int cycles;
+    cycles = 0;
+    while (pwr_req !== 1'b0 && cycles < 200) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    run_allowed = 0;
+    assert (pwr_req === 1'b0)
+      else report_error($sformatf("pwr_req still high after pwr_good was lost %s", where));
+    axi_read(STATUS, data, OKAY);
+    assert (data[2:0] === 3'd0 && data[4] === 1'b0 && data[5] === 1'b0)
+      else report_error($sformatf("STATUS %h after pwr_good was lost %s", data, where));
+    axi_read_check(CTRL, 0, OKAY);
+    axi_read(ERROR, data, OKAY);
+    assert (data[0] === 1'b1)
+      else report_error($sformatf("ERROR.pwr_lost not set after pwr_good was lost %s", where));
+    axi_write(ERROR, 32'h1, OKAY);
+    axi_read(FLUSHED, flushed, OKAY);
+    axi_write(FLUSHED, 0, OKAY);
+  endtask
+
+  task automatic restart_after_loss();
+    wait_cycles(60);
+    drop_optional_fires();
+    power_up();
+    load_masks();
+    start_run();
+  endtask
+
+  // Power-up with tokens waiting, and pwr_good lost the given number of cycles after it rose. The
+  // state is read back first only in CLEAR, since RESET is over before a read returns.
+  task automatic loss_in_power_up(input int delay, input logic [2:0] state, input string where);
+    logic [31:0] status;
+    logic [31:0] flushed;
+    power_down();
+    wait (pwr_good === 1'b0);
+    for (int slice = 0; slice < 4; slice++)
+      model.clear_slice(slice);
+    for (int port = 0; port < 4; port++)
+      send_set(128 * port + 2, 0);
+    axi_write(CTRL, 32'h1, OKAY);
+    wait (pwr_good === 1'b1);
+    wait_cycles(delay);
+    if (state == 3'd3) begin
+      axi_read(STATUS, status, OKAY);
+      assert (status[2:0] === state)
+        else report_error($sformatf("sequencer in state %0d before the loss %s", status[2:0], where));
+    end
+    lose_power(0.45);
+    check_loss_outcome(where, flushed);
+    assert (flushed == 0)
+      else report_error($sformatf("FLUSHED %0d after a loss %s", flushed, where));
+    $display("power loss %s, edge %0d: back in OFF", where, loss_edge);
+    restart_after_loss();
+    drain(4000);
+  endtask
+
+  // Engine 5 at zero credits holds fires in the queues, the fire FIFOs and the slices, so an
+  // orderly power-down stays in DRAIN until the loss.
+  task automatic loss_in_drain();
+    int partitions [$];
+    logic [31:0] status;
+    logic [31:0] flushed;
+    engine_partitions(5, 16, partitions);
+    set_credits(5, 0);
+    engine_hold[5] = 1;
+    for (int i = 0; i < 28; i++)
+      send_set(partitions[i % partitions.size()], i[0]);
+    wait_ports_empty(2000);
+    wait_cycles(100);
+
+    axi_write(CTRL, 32'h0, OKAY);
+    wait_cycles(20);
+    axi_read(STATUS, status, OKAY);
+    assert (status[2:0] === 3'd5)
+      else report_error($sformatf("sequencer in state %0d with fires held after CTRL.power was cleared",
+                                  status[2:0]));
+    lose_power(0.2);
+    check_loss_outcome("in DRAIN", flushed);
+    assert (flushed > 0)
+      else report_error("no fire flushed after a loss in DRAIN with fires in the FIFOs");
+    $display("power loss in DRAIN, edge %0d: %0d fires flushed", loss_edge, flushed);
+
+    // The queued fires still go out
+    grant(5, 4);
+    engine_hold[5] = 0;
+    wait_cycles(200);
+    restart_after_loss();
+    drain(4000);
+  endtask
+
+  int loss_reads [2];
+
+  // A mask read in flight when pwr_good falls, the pin falling in each cycle of the access. An
+  // access that reaches the slice after the clamps close is answered SLVERR.
+  task automatic loss_during_access(input int offset);
+    int slice;
+    int partition;
+    logic [31:0] flushed;
+    slice = offset % 4;
+    partition = 128 * slice + 3;
+    write_mask(partition, plan_mask[partition]);
+    swept_done = 0;
+    axi_taken_sample = -1;
+    axi_answer_sample = -1;
+    fork
+      begin
+        axi_access(0, slice_address(slice, 3), 0, swept_response, swept_data, swept_completed);
+        swept_taken = axi_taken_sample;
+        swept_answer = axi_answer_sample;
+        swept_done = 1;
+      end
+    join_none
+    @(axi_started);
+    #(period_ns * offset);
+    lose_power(0.6);
+    wait (swept_done);
+    loss_reads[swept_response === OKAY]++;
+    assert (swept_completed && swept_taken >= 0)
+      else report_error($sformatf("mask read at loss offset %0d not answered", offset));
+    if (swept_completed) begin
+      check_answer_bound($sformatf("mask read at loss offset %0d", offset), swept_taken, swept_answer);
+      if (swept_response === OKAY) begin
+        assert (swept_data === model.mask[partition][31:0] && swept_taken < loss_edge + 3)
+          else report_error($sformatf("mask read at loss offset %0d taken at edge %0d, loss at %0d, read %h OKAY",
+                                      offset, swept_taken, loss_edge, swept_data));
+      end else begin
+        assert (swept_response === SLVERR && swept_data === 0)
+          else report_error($sformatf("mask read at loss offset %0d answered %0d with %h", offset, swept_response,
+                                      swept_data));
+      end
+    end
+    check_loss_outcome($sformatf("during a mask read at offset %0d", offset), flushed);
+    wait_cycles(60);
+    power_up();
+  endtask
+
   task automatic test_power_loss();
     real phases [4];
     logic [31:0] data;
@@ -2208,6 +2662,23 @@ module fathom_nx_tb;
       load_masks();
       start_run();
     end
+    wait_ports_empty(8000);
+    drain(4000);
+    for (int port = 0; port < 4; port++)
+      check_counters(port);
+
+    // Losses in power-up, in an orderly power-down and during a slice access
+    loss_in_power_up(6, 3'd2, "in RESET");
+    loss_in_power_up(60, 3'd3, "in CLEAR");
+    loss_in_drain();
+    for (int offset = 0; offset <= 12; offset++)
+      loss_during_access(offset);
+    $display("power loss during a mask read: 13 offsets, answered %0d OKAY and %0d SLVERR", loss_reads[1],
+             loss_reads[0]);
+    load_masks();
+    start_run();
+    for (int port = 0; port < 4; port++)
+      send_rounds(port, 2, 16);
     wait_ports_empty(8000);
     drain(4000);
     for (int port = 0; port < 4; port++)
@@ -2261,6 +2732,8 @@ module fathom_nx_tb;
       "resets":      test_resets();
       "power":       test_power();
       "pwrloss":     test_power_loss();
+      "latency":     test_latency();
+      "slice_resets": test_slice_resets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
