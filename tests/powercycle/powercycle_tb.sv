@@ -376,6 +376,18 @@ module powercycle_tb;
     return 1;
   endfunction
 
+  // Sets for one partition alone, so that its engine's queue can be filled.
+  task automatic send_sets(input int index, input int count);
+    int port;
+    port = partition_of[index] / 128;
+    for (int set = 0; set < count; set++)
+      for (int slot = 0; slot < 64; slot++)
+        if (mask_of[index][slot]) begin
+          port_token[port][port_tail[port] % QUEUE_SLOTS] = make_token(index, set[0], slot, serial++);
+          port_tail[port]++;
+        end
+  endtask
+
   task automatic drop_sources();
     for (int port = 0; port < 4; port++)
       port_head[port] = port_tail[port];
@@ -532,6 +544,84 @@ module powercycle_tb;
     loose = 0;
   endtask
 
+  // After a loss the sequencer is back in OFF with CTRL cleared, ERROR.pwr_lost set and the fires of
+  // the top FIFOs counted in FLUSHED.
+  task automatic check_loss(input string where, output logic [31:0] flushed);
+    logic [31:0] data;
+    wait_state(3'd0);
+    drop_sources();
+    axi_read(CTRL, data);
+    if (data[1:0] !== 2'b00)
+      error($sformatf("CTRL %h after a loss %s", data, where));
+    axi_read(ERROR, data);
+    if (data[0] !== 1'b1)
+      error($sformatf("ERROR.pwr_lost not set after a loss %s", where));
+    axi_read(FLUSHED, flushed);
+    axi_write(FLUSHED, 32'h0, 2'd0);
+    axi_write(ERROR, 32'h1, 2'd0);
+  endtask
+
+  task automatic orderly_power_down();
+    axi_write(CTRL, 32'h0, 2'd0);
+    wait_state(3'd0);
+    wait (!vddx_on);
+    cycles(20);
+  endtask
+
+  // pwr_good falls the given number of cycles after it rose: in RESET, where the slices are held in
+  // reset, or in CLEAR, where they clear their SRAMs.
+  task automatic loss_in_power_up(input int delay, input logic [2:0] state, input string where);
+    logic [31:0] data;
+    logic [31:0] flushed;
+    loose = 1;
+    axi_write(CTRL, 32'h1, 2'd0);
+    wait (pwr_good === 1'b1);
+    cycles(delay);
+    if (state == 3'd3) begin
+      axi_read(STATUS, data);
+      if (data[2:0] !== state)
+        error($sformatf("sequencer in state %0d before the loss %s", data[2:0], where));
+    end
+    loss_phase = 0.45;
+    loss_request = 1;
+    wait (pwr_good === 1'b0);
+    check_loss(where, flushed);
+    if (flushed !== 0)
+      error($sformatf("FLUSHED %0d after a loss %s", flushed, where));
+    $display("loss %s: back in OFF, FLUSHED %0d", where, flushed[15:0]);
+    cycles(40);
+    clear_scoreboards();
+    loose = 0;
+  endtask
+
+  // Engine 1 at zero credits fills its queue from partition index 0, so the fires behind it hold
+  // the orderly power-down in DRAIN.
+  task automatic loss_in_drain();
+    logic [31:0] data;
+    logic [31:0] flushed;
+    loose = 1;
+    axi_write(16'h0100 + 16'(4 * entry_of[0][63:60]), 32'd0, 2'd0);
+    send_sets(0, 28);
+    cycles(150);
+    axi_write(CTRL, 32'h0, 2'd0);
+    axi_read(STATUS, data);
+    if (data[2:0] !== 3'd5)
+      error($sformatf("sequencer in state %0d with fires held after CTRL.power was cleared", data[2:0]));
+    loss_phase = 0.65;
+    loss_request = 1;
+    wait (pwr_good === 1'b0);
+    check_loss("in DRAIN", flushed);
+    if (flushed == 0)
+      error("no fire flushed after a loss in DRAIN with fires in the FIFOs");
+    $display("loss in DRAIN: back in OFF, FLUSHED %0d", flushed[15:0]);
+
+    // Credits back, and the queued fires go out
+    credit_owed[entry_of[0][63:60]] += 15;
+    cycles(100);
+    clear_scoreboards();
+    loose = 0;
+  endtask
+
   // MAIN
   real loss_phases [4] = '{0.05, 0.3, 0.55, 0.8};
   int  losses = 4;
@@ -597,6 +687,19 @@ module powercycle_tb;
       checked_traffic($sformatf("after loss at phase %0.2f", loss_phases[i]), 3);
     end
 
+    // pwr_good lost in power-up and in an orderly power-down
+    orderly_power_down();
+    loss_in_power_up(6, 3'd2, "in RESET");
+    power_up_and_start();
+    checked_traffic("after loss in RESET", 3);
+    orderly_power_down();
+    loss_in_power_up(60, 3'd3, "in CLEAR");
+    power_up_and_start();
+    checked_traffic("after loss in CLEAR", 3);
+    loss_in_drain();
+    power_up_and_start();
+    checked_traffic("after loss in DRAIN", 3);
+
     $display("FIGURE switch_offs %0d", switch_offs);
     $display("FIGURE samples_checked %0d", samples_checked);
     $display("FIGURE samples_vddx_off %0d", samples_off);
@@ -607,7 +710,7 @@ module powercycle_tb;
     $display("FIGURE dispatches %0d", dispatches);
     if (x_samples != 0)
       error($sformatf("%0d samples with an unknown top flop or output", x_samples));
-    if (errors == 0 && switch_offs >= 2 + losses)
+    if (errors == 0 && switch_offs >= 7 + losses)
       $display("POWERCYCLE PASS");
     else
       $display("POWERCYCLE FAIL (%0d errors)", errors);
