@@ -113,12 +113,17 @@ clock-report:
 # The workload run of the testbench prints the latencies that it measured at the pins.
 LATENCY_DIR := $(TARGETS_DIR)/latency
 LATENCY_LOG ?= $(LATENCY_DIR)/workload.log
+LATENCY_DIRECTED_LOG ?= $(LATENCY_DIR)/directed.log
 
+# The workload run measures the latencies under load, and the latency run holds the dispatch bound on
+# over 300 completions that meet no contention.
 latency: $(SIM_BIN)
 	@mkdir -p $(LATENCY_DIR)
 	@$(SIM_BIN) +test=workload +seed=$(SIM_SEED) > $(LATENCY_DIR)/workload.log 2>&1 || true
-	@python3 scripts/latency.py $(LATENCY_LOG) > $(LATENCY_DIR)/latency.txt 2>&1 || true
-	@$(TARGET_TOTAL) latency $(LATENCY_DIR)/latency.txt
+	@$(SIM_BIN) +test=latency +seed=$(SIM_SEED) > $(LATENCY_DIR)/directed.log 2>&1 || true
+	@python3 scripts/latency.py $(LATENCY_LOG) workload > $(LATENCY_DIR)/latency.txt 2>&1 || true
+	@python3 scripts/latency.py $(LATENCY_DIRECTED_LOG) latency > $(LATENCY_DIR)/latency_directed.txt 2>&1 || true
+	@$(TARGET_TOTAL) latency $(LATENCY_DIR)/latency.txt $(LATENCY_DIR)/latency_directed.txt
 
 # SELF-TEST
 # Each case feeds one script a bad input and must make it fail with the line named here.

@@ -18,14 +18,15 @@ def result(ok, item, figure, bound):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: latency.py WORKLOAD_LOG")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: latency.py LOG [RUN]")
     path = sys.argv[1]
+    run = sys.argv[2] if len(sys.argv) == 3 else "workload"
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        result(False, "workload run", "%s: %s" % (path, error.strerror), "log present")
+        result(False, "%s run" % run, "%s: %s" % (path, error.strerror), "log present")
         print("END")
         sys.exit(1)
 
@@ -37,25 +38,26 @@ def main():
 
     # The simulator's own report lines start with a dash and follow the bench's verdict.
     bench = [line for line in lines if not line.startswith("- ")]
-    ok = result(bool(bench) and bench[-1].strip() == "BENCH PASS", "workload run",
+    ok = result(bool(bench) and bench[-1].strip() == "BENCH PASS", "%s run" % run,
                 bench[-1].strip() if bench else "empty log", "BENCH PASS")
 
     missing = [name for name in NAMES if name not in figures]
     if missing:
-        ok = result(False, "latency figures", "not printed by the testbench: " + " ".join(missing),
+        ok = result(False, "%s latency figures" % run, "not printed by the testbench: " + " ".join(missing),
                     "FIGURE lines present")
     else:
         samples = figures["value_write_latency_samples"]
         low = figures["value_write_latency_min"]
         high = figures["value_write_latency_max"]
-        ok = result(samples > 0 and low == VALUE_WRITE_EDGE and high == VALUE_WRITE_EDGE, "value-write latency",
-                    "edges %g to %g over %d value writes" % (low, high, samples),
+        ok = result(samples > 0 and low == VALUE_WRITE_EDGE and high == VALUE_WRITE_EDGE,
+                    "%s value-write latency" % run, "edges %g to %g over %d value writes" % (low, high, samples),
                     "exactly %d" % VALUE_WRITE_EDGE) and ok
         samples = figures["dispatch_latency_samples"]
         low = figures["dispatch_latency_min"]
         high = figures["dispatch_latency_max"]
         ok = result(samples > 0 and low >= DISPATCH_FIRST_EDGE and high <= DISPATCH_LAST_EDGE,
-                    "dispatch latency without contention", "edges %g to %g over %d dispatches" % (low, high, samples),
+                    "%s dispatch latency without contention" % run,
+                    "edges %g to %g over %d dispatches" % (low, high, samples),
                     "%d to %d" % (DISPATCH_FIRST_EDGE, DISPATCH_LAST_EDGE)) and ok
     print("END")
     sys.exit(0 if ok else 1)
