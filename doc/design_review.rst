@@ -64,7 +64,8 @@ of the commit that last changed this table, and passed.
        FIFOs and pending slice access flushed, ERROR.pwr_lost set. Raw pwr_good
        does not gate the clamps, because an asynchronous clamp edge would change
        the inputs of always-on registers at an arbitrary time.
-     - ``make powercycle``, pwrloss
+     - ``make powercycle`` and pwrloss, both with losses in RESET, CLEAR,
+       ON and DRAIN
      - passed
    * - R5
      - An AXI access to a slice that is off never completes, because cfg_ack is
@@ -72,8 +73,12 @@ of the commit that last changed this table, and passed.
      - serious
      - SLVERR while iso_open_fire is 0 and for a slice access pending when the
        clamps close. Every access answered within 8 cfg_clk cycles.
-     - power, resets
-     - passed
+     - power, resets, pwrloss (a mask read in each cycle of a loss),
+       slice_resets (each reset in each cycle of a mask read and write)
+     - passed in power, resets and pwrloss. slice_resets answers every
+       access within the bound and performs no write after a core reset, but
+       fails on a write performed without its handshake (*Fathom-NX
+       Specification*, section Listed weaknesses)
    * - R6
      - In shift, pwr_req is a scan flop and takes pattern bits, while scan_en
        opens the clamps onto unpowered slices.

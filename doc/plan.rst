@@ -1016,18 +1016,34 @@ engine.
        opening only with empty fire FIFOs, a power cycle with one engine at zero
        credits, forced power-down and FLUSHED
    * - pwrloss
-     - pwr_good falling at every sequencer state and at several core_clk
-       phases, with traffic and with a pending slice access, then power-up
-       without a core reset
+     - pwr_good falling in ON with traffic at four core_clk phases, in RESET,
+       in CLEAR, in DRAIN with fires held, and in each cycle of a mask read,
+       then power-up without a core reset
    * - single_port
      - only port 0 active with one-input masks, where the dispatch rate must be 1.00
+   * - latency
+     - 512 completions dispatched one at a time without contention, over all
+       four ports, all 16 engines, both epochs and both dispatch-table SRAMs.
+       Prints FIGURE dispatch_latency_min, dispatch_latency_max and
+       dispatch_latency_samples and holds every dispatch to edges 9 to 14
+   * - slice_resets
+     - core_rst_n alone, cfg_rst_n alone and both together, at their minimum
+       lengths, falling in each core_clk cycle of a mask read and of a mask
+       write, from the address phase to the response (13 offsets each), with
+       an access in the first cycle after each reset. Checks every answer
+       against the bound of 8 cfg_clk edges, that a configuration reset
+       performs a write only when the pins took it, that no write outlives a
+       core reset, and that power-up and traffic recover. Prints the offsets
+       run for each reset kind
 
 Beside the testbench:
 
 * ``make powercycle`` runs the power-cycle simulation on the final netlist. pwr_good
-  falls at several core_clk phases and the slice outputs are forced unknown
-  8 cycles later. No unknown may reach an always-on flop or a block output, and
-  traffic checked by the model must resume after power-up.
+  falls in ON at several core_clk phases, in RESET, in CLEAR and in DRAIN, and
+  the slice outputs are forced unknown 8 cycles later. No unknown may reach an
+  always-on flop or a block output, every loss must end in OFF with
+  ERROR.pwr_lost set, and traffic checked by the model must resume after
+  power-up.
 * The scan shift simulation shifts a pattern through all six chains on the
   scanned netlist, starting from core reset with the slice outputs unknown until
   pwr_good rises, and checks every scan_out and every top register.
@@ -1051,15 +1067,24 @@ These are known gaps of the verification, kept in view rather than hidden.
   write. A lost reset on the stage-7 valid bit is shifted out before the clamps
   open, and an inverted bit of the clear address still clears every word in 128
   cycles.
-* The dispatch bound of 14 edges is checked only on dispatches that the bench
-  counts as uncontended. The workload run ends with 12 such completions.
 * On pwr_good loss the bench prints FLUSHED but does not reconcile it against the
   fires. The exact account (dispatched, flushed and held) is checked only for the
   forced power-down.
-* A core reset during a slice access is tried at three offsets, and the access
-  stream through power-up in the power run is dense but not one in every cycle.
-* The power-cycle simulation runs with zero delay and covers losses in the ON
-  state only.
+* The access stream through power-up in the power run is dense but not one in
+  every cycle.
+* The power-cycle simulation runs with zero delay. Neither it nor the pwrloss
+  run loses pwr_good in CLOSE, and only the pwrloss run loses it with a slice
+  access pending.
+* The slice_resets run fails, which is a miss of the design. When cfg_rst_n
+  falls as a mask write's AWVALID and WVALID rise, and the master drops both
+  after one cfg_clk edge as it enters its own reset, AWREADY and WREADY are
+  high at the next edge with both valids low. The pins show no handshake and
+  no response, yet the write is performed. *Fathom-NX Ports and Registers*
+  (sections AXI4-Lite and Requests that meet) lets the readies rise only with
+  both valids high, and a configuration reset performs only an access already
+  taken. The other 77 cases of the run pass. The bench,
+  gate-level, coverage and mutant checks of fathom_nx stand open while it
+  fails, because coverage and mutants need every run to pass.
 * The UPF is read by no tool of this flow, since OpenROAD's reader takes a
   subset that lacks supply ports. The clamps are in the RTL and are proved and
   tested as logic.

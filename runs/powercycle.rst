@@ -36,6 +36,18 @@ Sequence
 #. Four times, pwr_good falls in mid-traffic at 0.05, 0.30, 0.55 and 0.80 of a
    core period after a rising edge. Each loss must set ERROR.pwr_lost and return
    the sequencer to OFF without a core reset. Then power-up and checked traffic.
+#. After an orderly power-down, power-up again, and pwr_good falls 6 cycles
+   after it rose, while the slices are held in reset (RESET). Then power-up and
+   checked traffic.
+#. The same with pwr_good falling 60 cycles after it rose, once STATUS has shown
+   CLEAR, while the slices clear their SRAMs. Then power-up and checked traffic.
+#. Engine 1 is set to zero credits and partition 5 gets 28 sets, which fill its
+   queue and hold fires in the top's FIFO and in slice 0. CTRL.power is cleared,
+   STATUS must show DRAIN, and pwr_good falls. Credits then return, the queued
+   fires go out, and power-up and checked traffic follow.
+
+Every loss must end in OFF with CTRL clear and ERROR.pwr_lost set. FLUSHED must
+be zero after a loss in RESET or CLEAR and not zero after the loss in DRAIN.
 
 Checked traffic means that every value write appears exactly 9 samples after its
 token is accepted with the expected data and parity, every completed partition is
@@ -52,25 +64,29 @@ Results
    * - Figure
      - Result
    * - VDD_X switch-offs (including the start)
-     - 6
+     - 11
    * - samples checked / samples with VDD_X off
-     - 4,125 / 1,242
+     - 6,417 / 1,796
    * - samples with an unknown top flop or output
      - 0
    * - tokens accepted / value writes / dispatches
-     - 448 / 352 / 152
-   * - fires flushed at each loss (FLUSHED)
+     - 648 / 552 / 242
+   * - fires flushed at each loss in ON (FLUSHED)
      - 6, 6, 6, 6
+   * - fires flushed at the loss in RESET, CLEAR and DRAIN
+     - 0, 0, 5
    * - run time (netlist preparation, build and simulation)
-     - 2 min 40 s, of which 126 s simulation
+     - 4 min 8 s, of which 211 s simulation
    * - verdict
      - POWERCYCLE PASS
 
 Each phase of checked traffic gave 24 dispatches for 48 accepted tokens, after the
-first power-up, after the orderly power cycle and after each of the four losses::
+first power-up, after the orderly power cycle and after each of the seven losses::
 
-   loss at phase 0.80: back in OFF, FLUSHED 6
-   after loss at phase 0.80: 24 dispatches, 448 tokens accepted so far
+   loss in RESET: back in OFF, FLUSHED 0
+   loss in CLEAR: back in OFF, FLUSHED 0
+   loss in DRAIN: back in OFF, FLUSHED 5
+   after loss in DRAIN: 24 dispatches, 648 tokens accepted so far
    FIGURE unknown_samples_vddx_off 0
    POWERCYCLE PASS
 
@@ -98,6 +114,16 @@ It fails as it should, with 640 unknown samples::
 The regulator's hold of 8 cycles is therefore needed, and it is enough at every
 phase tried.
 
+The losses in RESET, CLEAR and DRAIN were run by hand the same way, with
+``+switch_off_cycles=2 +losses=0``, so that only they meet the early switch-off.
+The losses in RESET and CLEAR stay clean, because the clamps have not opened
+yet, and the loss in DRAIN, with the clamps open, fails with 650 unknown
+samples::
+
+   ERROR edge 4551: unknown on an output: tok_ready xxxx vw_valid 0000 disp_valid 0 pwr_req 1 scan_out xxxx01
+   ERROR edge 4552: unknown in top flop u_fire_merge.count[0]_reg (VDD_X off, pwr_good 0)
+   POWERCYCLE FAIL (9 errors)
+
 Not checked
 ===========
 
@@ -105,7 +131,7 @@ Not checked
   pwr_good synchronizer's metastability are not modelled.
 * Top flops whose state is random at VDD power-on before core_rst_n acts. With
   scan_mode low in that window the clamp register is random too.
-* pwr_good loss in states other than ON, and a loss with a slice access pending.
-  The RTL testbench's pwrloss run covers them.
+* A loss with a slice access pending, which the RTL testbench's pwrloss run
+  covers, and a loss in CLOSE, which no run covers.
 * Traffic with contention for engines or queues, and the R7 case with an engine
   held at zero credits through a power cycle.

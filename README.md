@@ -18,12 +18,15 @@ in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and t
 
 ## Status
 
-RTL is frozen, and the outline with it: 164.538 x 246.780 um. Both levels give SIGNOFF PASS, and the project's
-own checks pass, so the design is signed off at its targets. `signoff/pending` is empty. The figures below come from
-`make signoff` run in clean checkouts of commits f863fb8 and 8e4b0db, which rebuilt both levels to GDS, gave
-SIGNOFF PASS at each level and passed every project check, with byte-identical databases and the same figures
-(`runs/rebuild.rst`). The figures in `runs/signoff.csv` were recorded by whole sign-off runs on the
-same databases.
+RTL is frozen, and the outline with it: 164.538 x 246.780 um. The figures below come from `make signoff` run in
+clean checkouts of commits f863fb8 and 8e4b0db, which rebuilt both levels to GDS, gave SIGNOFF PASS at each level
+and passed every project check, with byte-identical databases and the same figures (`runs/rebuild.rst`). The
+figures in `runs/signoff.csv` were recorded by whole sign-off runs on the same databases.
+
+The design is not signed off now. The testbench has since gained the `slice_resets` run, which fails on one case:
+a mask write presented as cfg_rst_n falls is performed although the pins show no handshake. The top's bench and
+gate-level checks of that run, and its coverage and mutant checks, which need every run to pass, stand open in
+`signoff/pending` until the RTL is fixed. The slice still passes its bench.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,7 +34,7 @@ same databases.
 | Dispatch rate | 1 per cycle | 1.00 | bench `workload` |
 | Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | bench `single_port` |
 | Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | `make latency` (bench `workload`) |
-| Dispatch after completing token | 9 to 14 cycles without contention | 11 in 12 of 12 | `make latency` (bench `workload`) |
+| Dispatch after completing token | 9 to 14 cycles without contention | 11 in 512 of 512 | `make latency` (bench `latency`, added after the rebuilds) |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +57.8 ps | sign-off of nx_slice |
 | Slice hold slack, FF | >= 0 | +3.6 ps | sign-off of nx_slice |
 | Top setup slack, func, xoff and shift, SS | >= 0 | +10.1 ps (func), +53.8 ps (xoff), +935.8 ps (shift) | sign-off of fathom_nx |
@@ -54,6 +57,9 @@ same databases.
 
 What is left to watch:
 
+- The `slice_resets` miss above. The AXI slave raises AWREADY and WREADY one cycle after it sees both valids and
+  acts on them without looking at the valids again, so a master that drops its valids in reset still gets the
+  write performed.
 - The top's first whole run on this layout found 88 M4.S.2 markers, which came from the SRAM supply pins that
   the GDS step draws over the slices (the kit's SRAMs have no layout). The pins now stop at their last via
   pad, and the signed-off run finds none.
