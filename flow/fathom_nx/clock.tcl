@@ -303,9 +303,12 @@ estimate_parasitics -placement
 # REPAIR
 # Setup is repaired at the slow corner and hold at both. The platform bars the hold buffers (HB), which serve here
 # for scan inputs right behind the previous flop.
+# Hold repair keeps 100 ps of setup slack, since the placement estimate here was 50 ps more hopeful than the
+# routed layout on the dispatch table's enable. With less kept, the ready queues' 50 ps write hold put a buffer on
+# the engine field's register output, ahead of that enable, and the path set the worst slack after routing.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-repair_timing -hold -setup_margin 0 -hold_margin 10
+repair_timing -hold -setup_margin 100 -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
 detailed_placement
 check_placement -verbose

@@ -25,10 +25,12 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # REPAIR
 # Only cells that the repair adds or changes move. Their nets lose their wires and are routed again. Setup is
 # repaired to a margin of 10 ps, because the reroute of the changed nets costs a few ps that the repair cannot see.
+# Hold gets the same margin.
 set setup_margin 10
+set hold_margin 10
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations slew violations"
-if {$setup_before < $setup_margin || $hold_before < 0 || $slew_violations > 0} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_violations > 0} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -38,7 +40,7 @@ if {$setup_before < $setup_margin || $hold_before < 0 || $slew_violations > 0} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-  repair_timing -hold -setup_margin 0 -hold_margin 5
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
   detailed_placement
   check_placement -verbose

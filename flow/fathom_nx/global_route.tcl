@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-repair_timing -hold -setup_margin 0 -hold_margin 10
+repair_timing -hold -setup_margin 20 -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
 detailed_placement
 check_placement -verbose
