@@ -75,10 +75,10 @@ of the commit that last changed this table, and passed.
        clamps close. Every access answered within 8 cfg_clk cycles.
      - power, resets, pwrloss (a mask read in each cycle of a loss),
        slice_resets (each reset in each cycle of a mask read and write)
-     - passed in power, resets and pwrloss. slice_resets answers every
-       access within the bound and performs no write after a core reset, but
-       fails on a write performed without its handshake (*Fathom-NX
-       Specification*, section Listed weaknesses)
+     - passed in power, resets, pwrloss and slice_resets. slice_resets first
+       found a write performed without its handshake when cfg_rst_n fell as
+       the write was presented. The AXI slave now takes a transfer only with
+       its valids still high while its readies are
    * - R6
      - In shift, pwr_req is a scan flop and takes pattern bits, while scan_en
        opens the clamps onto unpowered slices.

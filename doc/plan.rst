@@ -1119,16 +1119,6 @@ These are known gaps of the verification, kept in view rather than hidden.
 * The power-cycle simulation runs with zero delay. Neither it nor the pwrloss
   run loses pwr_good in CLOSE, and only the pwrloss run loses it with a slice
   access pending.
-* The slice_resets run fails, which is a miss of the design. When cfg_rst_n
-  falls as a mask write's AWVALID and WVALID rise, and the master drops both
-  after one cfg_clk edge as it enters its own reset, AWREADY and WREADY are
-  high at the next edge with both valids low. The pins show no handshake and
-  no response, yet the write is performed. *Fathom-NX Ports and Registers*
-  (sections AXI4-Lite and Requests that meet) lets the readies rise only with
-  both valids high, and a configuration reset performs only an access already
-  taken. The other 77 cases of the run pass. The bench,
-  gate-level, coverage and mutant checks of fathom_nx stand open while it
-  fails, because coverage and mutants need every run to pass.
 * The UPF is read by no tool of this flow, since OpenROAD's reader takes a
   subset that lacks supply ports. The clamps are in the RTL and are proved and
   tested as logic.

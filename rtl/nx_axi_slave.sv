@@ -35,6 +35,8 @@ module nx_axi_slave (
 
   logic       take_write;
   logic       take_read;
+  logic       accept_write;
+  logic       accept_read;
   logic       free;
   logic [1:0] response;
 
@@ -57,12 +59,17 @@ module nx_axi_slave (
   assign axi_wready  = take_write;
   assign axi_arready = take_read;
 
+  // A transfer takes place only with its valids still high while the readies are. A master drops its valids
+  // early only in its own reset, which reaches this slave two edges later through the reset synchronizer.
+  assign accept_write = take_write && axi_awvalid && axi_wvalid;
+  assign accept_read  = take_read && axi_arvalid;
+
   always_ff @(posedge clk) begin
-    if (take_write) begin
+    if (accept_write) begin
       request_write      <= 1'b1;
       request_address    <= axi_awaddr;
       request_write_data <= axi_wdata;
-    end else if (take_read) begin
+    end else if (accept_read) begin
       request_write   <= 1'b0;
       request_address <= axi_araddr;
     end
@@ -73,7 +80,7 @@ module nx_axi_slave (
   always_ff @(posedge clk) begin
     if (reset)
       request <= 1'b0;
-    else if (take_write || take_read)
+    else if (accept_write || accept_read)
       request <= !core_down;
     else if (core_down || core_ack)
       request <= 1'b0;
@@ -85,11 +92,11 @@ module nx_axi_slave (
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
-      if ((take_write && core_down) || (request && request_write && (core_down || core_ack)))
+      if ((accept_write && core_down) || (request && request_write && (core_down || core_ack)))
         axi_bvalid <= 1'b1;
       else if (axi_bready)
         axi_bvalid <= 1'b0;
-      if ((take_read && core_down) || (request && !request_write && (core_down || core_ack)))
+      if ((accept_read && core_down) || (request && !request_write && (core_down || core_ack)))
         axi_rvalid <= 1'b1;
       else if (axi_rready)
         axi_rvalid <= 1'b0;
@@ -97,7 +104,7 @@ module nx_axi_slave (
   end
 
   always_ff @(posedge clk) begin
-    if ((take_write || take_read || request) && core_down) begin
+    if ((accept_write || accept_read || request) && core_down) begin
       response  <= SLVERR;
       axi_rdata <= '0;
     end else if (request && core_ack) begin
