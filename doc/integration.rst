@@ -193,10 +193,11 @@ Hand-off views
 ``make handoff`` gathers the views that chip integration receives under
 ``build/handoff``, one folder for each level, and writes a manifest beside them.
 Views that the flow already writes are copied. The top's abstract and Liberty,
-the power-aware netlists and the hand-off Liberty files are written by stages of
-their own, which rerun only when the content of an input changes, as the flow's
-stages do. On a finished build the rule therefore reruns no flow stage. It fails
-when any view is missing or empty.
+the power-aware netlists, the hand-off Liberty files and the plain SDC files are
+written by stages of their own, which rerun only when the content of an input
+changes, as the flow's stages do. On a finished build the rule therefore reruns
+no flow stage. It fails when any view is missing or empty, or when a plain SDC
+fails its check (see Checks below).
 
 fathom_nx
 ---------
@@ -238,8 +239,20 @@ fathom_nx
      - fathom_nx.spef
      - The final stage's extraction.
    * - Constraints
-     - fathom_nx_func.sdc, fathom_nx_xoff.sdc, fathom_nx_shift.sdc
-     - The committed SDC of each mode.
+     - fathom_nx_MODE_CORNER.sdc for the modes func, xoff and shift and the
+       corners slow, typical and fast
+     - write_sdc in OpenSTA, in one session for each mode and corner, after the
+       final database, the final parasitics and the committed SDC of the mode
+       are read at that corner and the clocks are propagated, as the flow
+       does after the tree. Every port delay that the committed SDC counts from
+       the mean clock arrival names its reference register with
+       -reference_pin, and no file is sourced. These are the SDC files that the
+       chip reads.
+   * - Committed constraints
+     - committed/fathom_nx_func.sdc, committed/fathom_nx_xoff.sdc,
+       committed/fathom_nx_shift.sdc
+     - The committed SDC of each mode, kept for the written reason of every
+       exception. The chip does not read them.
    * - UPF
      - fathom_nx.upf
      - The committed UPF of both domains.
@@ -279,8 +292,12 @@ nx_slice
      - nx_slice.spef
      - The final stage's extraction.
    * - Constraints
-     - nx_slice_func.sdc, nx_slice_shift.sdc
-     - The committed SDC of each mode.
+     - nx_slice_MODE_CORNER.sdc for the modes func and shift and the corners
+       slow, typical and fast
+     - As for the top. These are the SDC files that the chip reads.
+   * - Committed constraints
+     - committed/nx_slice_func.sdc, committed/nx_slice_shift.sdc
+     - As for the top. The chip does not read them.
    * - UPF
      - nx_slice.upf
      - The committed UPF.
@@ -297,7 +314,11 @@ Corners and modes
   corners. Sign-off's own extraction at SS, TT and FF gives the same file apart
   from its date line.
 * The SDC files cover func, xoff and shift at the top, and func and shift in the
-  slice.
+  slice, each at SS, TT and FF. A plain SDC belongs to its corner, because the
+  register nearest the mean clock arrival is not the same at every corner (for
+  core_clk at the top, queue_ge1[0]_reg at SS, queue_ge1[8]_reg at TT and
+  u_fire_merge.count[10]_reg at FF). Read at FF, the top's func SDC of SS gives
+  222.982 ps of setup slack instead of 222.264 ps.
 * Every arc through an SRAM rests on the kit's typical-only SRAM views at every
   corner and is an estimate. This holds for the top's SRAMs and for the slices'
   SRAMs, whose arcs reach the top's Liberty through the slice's.
@@ -307,15 +328,22 @@ Notes for integration
 
 * Clocks are propagated, so every Liberty arc includes the block's own clock
   tree.
-* The minimum clock-tree arc of core_clk in the top's Liberty is not in corner
-  order. It reads 187 ps at SS, 142 ps at TT and 212 ps at FF (rising), while
-  the least insertion at a top register is 333, 249 and 202 ps. It should not be
-  used to balance the chip's tree. The maximum arc (433, 326 and 265 ps) is in
-  order.
-* The SDC files call at_mean_arrival from the SDC library of the sign-off
-  command, and the xoff SDC sources the functional one by its path in the
-  repository. They read as they stand only from the repository's root with that
-  library installed.
+* The minimum clock-tree arc of core_clk in the top's Liberty reads 187 ps at
+  SS, 142 ps at TT and 212 ps at FF (rising), which is not in corner order, so
+  it must not be used to balance the chip's tree. write_timing_model picks the
+  sink of least latency counting a hard block's own clock-tree arc, but writes
+  only the delay up to that block's clock pin. At SS and TT that sink is
+  u_slice3/core_clk, whose own 156 and 118 ps are left out, and at FF a top
+  register is 1 ps earlier and is written in full. The least latency at any
+  register, without derates, is 343, 260 and 212 ps. The maximum arc (433, 326
+  and 265 ps) is in order.
+* The chip reads the plain SDC of the mode and corner that it times. Times are
+  in ps and capacitances in fF, as in the kit's Liberty, and the files set no
+  units. They propagate the clocks.
+* The committed SDC files call at_mean_arrival from the SDC library of the
+  sign-off command, and the xoff SDC sources the functional one by its path in
+  the repository. They read only from the repository's root with that library
+  installed, which is why the chip reads the plain files.
 * The abstracts carry no antenna figures. The kit has no antenna rules.
 * The UPF names u_power_seq/iso_open_fire as the isolation signal of every slice
   output. The value-write clamps are enabled by u_power_seq/iso_open_vw, which
@@ -326,17 +354,87 @@ Manifest
 
 ``build/handoff/MANIFEST.tsv`` has one row for each view: its path under
 ``build/handoff``, its size in bytes, its MD5 checksum, the stage or committed
-file that made it, the commit (``git rev-parse HEAD`` when make ran) and
+file that made it, whether the chip reads it (chip_reads, no only for the
+committed SDC files), the commit (``git rev-parse HEAD`` when make ran) and
 whether the tree was clean or dirty. It is written at every run. Because each
 stage reruns whenever an input's content differs, a clean tree means that every
-view follows from that commit's files and the installed tools.
+view follows from that commit's files and the installed tools. Files under
+``build/handoff`` that the manifest does not list, such as the committed SDC
+copies of an earlier layout of the folder, are removed when it is written.
 
 Checks
 ------
 
+make checks the supply connections of the power-aware netlists, one strap or
+more under every bump, no empty view and every plain SDC. For the last, OpenSTA
+reads each plain SDC on the hand-off netlist, SPEF and Liberty of its level at
+its corner. The check fails on any message while the SDC is read, on a source,
+read_sdc or include command in it, on a cell other than fill and tap cells that
+has no Liberty, and on a worst setup or hold slack that is not the one that the
+committed SDC gave on the final database when the plain SDC was written
+(compared to 0.001 ps). We made it fail once for each of these causes on altered
+copies of a slice SDC.
+
+The table gives the worst slack of ``make handoff`` at commit 66e5a3c, in ps,
+which is the same for the committed and the plain SDC of every mode and corner.
+The databases of that build are older than the 40 ps offset between the clock
+pins in the committed SDC, so the top's hold slack is negative at every corner.
+Its worst path crosses from core_clk to cfg_clk (axi_rdata[21]_reg at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level and mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - fathom_nx func
+     - 10.115
+     - 151.470
+     - 222.264
+     - -4.992
+     - -25.678
+     - -36.900
+   * - fathom_nx xoff
+     - 53.793
+     - 200.714
+     - 284.428
+     - -4.992
+     - -25.678
+     - -36.900
+   * - fathom_nx shift
+     - 935.839
+     - 1010.432
+     - 1050.089
+     - -4.992
+     - -25.678
+     - -36.900
+   * - nx_slice func
+     - 57.779
+     - 169.225
+     - 222.030
+     - 28.523
+     - 15.330
+     - 3.570
+   * - nx_slice shift
+     - 4581.780
+     - 4693.226
+     - 4746.031
+     - 28.523
+     - 15.330
+     - 3.570
+
+check_setup on the plain SDC files of SS lists pwr_req in func and xoff, which
+has a set_max_delay bound and no output delay, and in shift 1,584 endpoints that
+scan_en deselects or holds behind open clock gates, which plain OpenSTA leaves
+untimed. The slice's files give no entry. Sign-off counts none.
+
 We ran the checks below by hand on the views of ``make handoff`` at commit
-cba111c. make runs none of them. Its own checks are the supply connections of
-the power-aware netlists, one strap or more under every bump, and no empty view.
+cba111c.
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +473,6 @@ the power-aware netlists, one strap or more under every bump, and no empty view.
      - Every driver is annotated except the tree's dummy loads, which drive no
        wire (36 at the top, 218 in the slice). Same as sign-off's files apart
        from the date line.
-   * - Constraints
-     - Each mode read in OpenSTA with the routed netlist, SPEF and Liberty, at
-       SS and FF, with check_setup.
-     - Every file reads without error, and worst slacks are within 0.2 ps of
-       sign-off's (top func +10.1 ps setup at SS, +1.5 ps hold at FF).
-       check_setup lists pwr_req, which has a set_max_delay bound and no output
-       delay, and in shift 1,584 endpoints that scan_en deselects or holds
-       behind open clock gates, which plain OpenSTA leaves untimed. Sign-off
-       counts none.
    * - UPF
      - Names compared with the final netlist.
      - u_slice0 to u_slice3 and u_power_seq/iso_open_fire exist. OpenROAD's
@@ -396,4 +485,6 @@ Not checked:
   the GDS.
 * The top's Liberty has not been compared with flat timing of the two netlists,
   and the obstructions of the abstracts have not been compared with the GDS.
-* The pg_pin form of the Liberty was read by OpenSTA alone.
+* The pg_pin form of the Liberty and the plain SDC files were read by OpenSTA
+  alone. write_sdc keeps no comment, so the written reason of each exception is
+  only in the committed SDC files.
