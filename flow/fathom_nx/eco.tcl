@@ -24,9 +24,9 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 
 # REPAIR
 # Only cells that the repair adds or changes move. Their nets lose their wires and are routed again. Setup is
-# repaired to a margin of 10 ps, because the reroute of the changed nets costs a few ps that the repair cannot see.
-# Hold gets the same margin.
-set setup_margin 10
+# repaired to a margin of 30 ps, because the reroute of the changed nets costs what the repair cannot see (15 ps
+# on the dispatch table's enable in one run, with 10 ps kept). Hold is repaired to 10 ps.
+set setup_margin 30
 set hold_margin 10
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations slew violations"
