@@ -16,11 +16,29 @@ Clocks
 * cfg_clk runs at 425 MHz and must be core_clk divided by two outside the block,
   with its rising edges aligned with every other core_clk rising edge. The AXI4-Lite
   master runs on cfg_clk.
-* The block times the paths between the two clocks at one core period with both
-  pins rising together, and has no synchronizer on them. The chip's clock tree
-  must therefore deliver the two pins with an offset well inside the 35 ps setup
-  and 8 ps hold uncertainty.
+* The block times the paths between the two clocks at one core period and has no
+  synchronizer on them. The chip's clock tree must deliver the cfg_clk pin within
+  40 ps of the core_clk pin, early or late, at every corner. The SDC of every mode
+  carries this offset as an uncertainty between the two clocks, on top of the
+  35 ps setup and 8 ps hold uncertainty.
 * Both clock pins are on the north edge above the east column.
+
+With the 40 ps offset the signed-off layout gives these worst slacks on the
+crossing paths (sign-off parasitics of the final top, func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Setup, SS
+     - Hold, FF
+   * - cfg_clk to core_clk (456 endpoints)
+     - +198.1 ps
+     - +8.5 ps
+   * - core_clk to cfg_clk (39 endpoints)
+     - +531.8 ps
+     - +12.1 ps
 
 Resets
 ======

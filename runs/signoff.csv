@@ -10,19 +10,19 @@ fathom_nx,bench_token_rate,1
 fathom_nx,bench_value_write_latency_max,8
 fathom_nx,bench_value_write_latency_min,8
 fathom_nx,bench_value_write_latency_samples,9264
-fathom_nx,cell_area_um2,1419.55
+fathom_nx,cell_area_um2,1452.28
 fathom_nx,core_area_um2,38846.5
 fathom_nx,die_area_um2,40604.7
 fathom_nx,excepted_endpoints,24
 fathom_nx,exceptions,13
-fathom_nx,hold_slack_ns,0.00152
+fathom_nx,hold_slack_ns,0.003746
 fathom_nx,max_delays_ns,1.176
 fathom_nx,period_ns,1.176
-fathom_nx,power_mw,99.5299
-fathom_nx,setup_slack_ns,0.010115
-fathom_nx,synth_cells,7503
-fathom_nx,timed_endpoints,15079
-fathom_nx,wire_length_um,190241
+fathom_nx,power_mw,99.7306
+fathom_nx,setup_slack_ns,0.019027
+fathom_nx,synth_cells,7784
+fathom_nx,timed_endpoints,15051
+fathom_nx,wire_length_um,189989
 nx_slice,bench_cycles,10856
 nx_slice,bench_dispatch_latency_max,11
 nx_slice,bench_dispatch_latency_min,11
