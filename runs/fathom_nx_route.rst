@@ -260,3 +260,33 @@ every check of the top::
 
 Its main figures (setup +10.1 ps at SS, hold +1.5 ps at FF, worst static drop 1.77%) are recorded in the
 sign-off table of the runs folder.
+
+Worst setup path after the closure work
+---------------------------------------
+
+The closure work (``runs/closure.rst``) took the clock gates off the fire FIFOs, kept setup slack in hold repair
+and repaired the ECO to 30 ps. The top's five worst setup endpoints in func mode at SS are now
+(``runs/fathom_nx_paths.txt``)::
+
+         +19.0 ps  enqueue_word[61]_reg -> u_dispatch_lookup.gen_table[0].u_table.u_macro
+         +23.7 ps  enqueue_word[61]_reg -> u_fire_merge.gen_fifo[3].entry[38]_reg
+         +24.1 ps  enqueue_word[61]_reg -> u_fire_merge.gen_fifo[3].entry[37]_reg
+         +24.6 ps  enqueue_word[61]_reg -> u_fire_merge.gen_fifo[3].entry[34]_reg
+         +24.8 ps  enqueue_word[61]_reg -> u_fire_merge.gen_fifo[3].entry[36]_reg
+
+All five start at the engine field of the lookup result at the head of the result buffer. In one cycle that field
+selects one of the 16 queue-full flags, which decides the pop, the lookup's ready and the merge's take, and from
+the take the dispatch table's enable and the shift of every fire FIFO. About 1.06 ns of the 1.176 ns period is
+logic and wire on that path. The path moves by up to 80 ps between layouts of nearly the same netlist (runs 3 and 5
+of the closure record), so its slack follows placement more than sizing.
+
+What would be tried next, in order:
+
+* A prepared full flag for the head result's engine, registered from the next state as the engine pick's
+  eligibility vector is. The pop would then start at a flop instead of a 16-way select, which removes about four
+  gate levels. It is an RTL change, so it needs this report as its reason and a review of the lookup's stall.
+* A placement region in the east column that keeps the result buffer, the 16 queue counters and the merge's
+  round-robin logic between the two dispatch tables, to take the wire out of the path (about 120 ps of it is the
+  last two nets into the table's enable).
+* Useful skew at the dispatch tables: their clock pins hang on a register leaf, and a buffer of a few tens of ps in
+  front of them would lend margin from the tables' read side, whose worst path has +598 ps at SS.

@@ -259,3 +259,43 @@ is named in the last column.
      - 0
      - 1,420 um2
      - rebuild
+   * - fathom_nx
+     - fire FIFOs without clock gates, 40 ps clock offset (closure run 1)
+     - final, sign-off timing
+     - +14.7
+     - 0
+     - +1.1
+     - 0
+     - not run
+     - 1,456 um2
+     - closure
+   * - fathom_nx
+     - hold repair keeping setup slack, ECO hold to 10 ps (closure run 3)
+     - final, sign-off timing
+     - +39.6
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 1,463 um2
+     - closure
+   * - fathom_nx
+     - AXI slave takes a transfer only with its valids (closure run 4)
+     - final (flow report)
+     - -1.1
+     - -1.1
+     - +3.6
+     - 0
+     - not run
+     - 1,452 um2
+     - closure
+   * - fathom_nx
+     - ECO setup to 30 ps (closure run 5)
+     - final, sign-off
+     - +19.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 1,452 um2
+     - closure
