@@ -335,10 +335,9 @@ Corners and modes
   from its date line.
 * The SDC files cover func, xoff and shift at the top, and func and shift in the
   slice, each at SS, TT and FF. A plain SDC belongs to its corner, because the
-  register nearest the mean clock arrival is not the same at every corner (for
-  core_clk at the top, queue_ge1[0]_reg at SS, queue_ge1[8]_reg at TT and
-  u_fire_merge.count[10]_reg at FF). Read at FF, the top's func SDC of SS gives
-  222.982 ps of setup slack instead of 222.264 ps.
+  register nearest the mean clock arrival is not the same at every corner. On
+  the layout before the closure work (commit cba111c), the top's func SDC of SS
+  read at FF gave 222.982 ps of setup slack instead of 222.264 ps.
 * Every arc through an SRAM rests on the kit's typical-only SRAM views at every
   corner and is an estimate. This holds for the top's SRAMs and for the slices'
   SRAMs, whose arcs reach the top's Liberty through the slice's.
@@ -348,7 +347,8 @@ Notes for integration
 
 * Clocks are propagated, so every Liberty arc includes the block's own clock
   tree.
-* The minimum clock-tree arc of core_clk in the top's Liberty reads 187 ps at
+* In the views of the layout before the closure work (commit cba111c), the
+  minimum clock-tree arc of core_clk in the top's Liberty read 187 ps at
   SS, 142 ps at TT and 212 ps at FF (rising), which is not in corner order, so
   it must not be used to balance the chip's tree. write_timing_model picks the
   sink of least latency counting a hard block's own clock-tree arc, but writes
@@ -365,9 +365,10 @@ Notes for integration
   the repository. They read only from the repository's root with that library
   installed, which is why the chip reads the plain files.
 * The abstracts carry no antenna figures. The kit has no antenna rules.
-* The UPF names u_power_seq/iso_open_fire as the isolation signal of every slice
-  output. The value-write clamps are enabled by u_power_seq/iso_open_vw, which
-  the UPF does not name.
+* The UPF names the RTL nets iso_enable_fire and iso_enable_vw as the isolation
+  signals. Synthesis does not keep these names. In the netlist each clamp's
+  enable comes from u_power_seq.iso_open_fire_reg or u_power_seq.iso_open_vw_reg
+  through the scan_mode select.
 
 Manifest
 --------
@@ -395,11 +396,9 @@ committed SDC gave on the final database when the plain SDC was written
 (compared to 0.001 ps). We made it fail once for each of these causes on altered
 copies of a slice SDC.
 
-The table gives the worst slack of ``make handoff`` at commit 66e5a3c, in ps,
-which is the same for the committed and the plain SDC of every mode and corner.
-The databases of that build are older than the 40 ps offset between the clock
-pins in the committed SDC, so the top's hold slack is negative at every corner.
-Its worst path crosses from core_clk to cfg_clk (axi_rdata[21]_reg at FF).
+The table gives the worst slack of ``make handoff`` in the clean rebuild of
+release 1.0 (commit ae8e6ae), in ps, which is the same for the committed and the
+plain SDC of every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -413,26 +412,26 @@ Its worst path crosses from core_clk to cfg_clk (axi_rdata[21]_reg at FF).
      - Hold TT
      - Hold FF
    * - fathom_nx func
-     - 10.115
-     - 151.470
-     - 222.264
-     - -4.992
-     - -25.678
-     - -36.900
+     - 19.027
+     - 153.803
+     - 219.590
+     - 29.314
+     - 17.665
+     - 3.746
    * - fathom_nx xoff
-     - 53.793
-     - 200.714
-     - 284.428
-     - -4.992
-     - -25.678
-     - -36.900
+     - 19.027
+     - 203.421
+     - 286.766
+     - 29.314
+     - 17.665
+     - 3.746
    * - fathom_nx shift
-     - 935.839
-     - 1010.432
-     - 1050.089
-     - -4.992
-     - -25.678
-     - -36.900
+     - 941.963
+     - 1010.084
+     - 1046.798
+     - 29.314
+     - 17.665
+     - 8.065
    * - nx_slice func
      - 57.779
      - 169.225
@@ -495,8 +494,9 @@ cba111c.
        from the date line.
    * - UPF
      - Names compared with the final netlist.
-     - u_slice0 to u_slice3 and u_power_seq/iso_open_fire exist. OpenROAD's
-       read_upf stops at create_supply_port, so no tool read the files.
+     - u_slice0 to u_slice3 exist. The isolation signals are RTL nets, which
+       the netlist does not keep. OpenROAD's read_upf stops at
+       create_supply_port, so no tool read the files.
 
 Not checked:
 

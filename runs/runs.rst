@@ -299,3 +299,23 @@ is named in the last column.
      - 0
      - 1,452 um2
      - closure
+   * - nx_slice
+     - rebuilt from a clean checkout of ae8e6ae, release 1.0
+     - final, sign-off, release
+     - +57.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,108 um2
+     - release
+   * - fathom_nx
+     - rebuilt from a clean checkout of ae8e6ae, release 1.0
+     - final, sign-off, release
+     - +19.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 1,452 um2
+     - release
