@@ -39,6 +39,8 @@ $(TOP_PLAIN_NETLIST): rtl/nx_pkg.sv $(wildcard rtl/*.sv) flow/fathom_nx/synth.tc
 signoff-early: nx_slice-place $(TOP_PLAIN_NETLIST)
 	signoff run signoff/nx_slice.toml --early build/nx_slice/3_place.odb --out build/signoff/nx_slice.early
 	signoff run signoff/fathom_nx.toml --early $(TOP_PLAIN_NETLIST) --out build/signoff/fathom_nx.early
+	signoff run signoff/nx_slice_1ghz.toml --early build/nx_slice/3_place.odb --out build/signoff/nx_slice_1ghz.early
+	signoff run signoff/fathom_nx_1ghz.toml --early $(TOP_PLAIN_NETLIST) --out build/signoff/fathom_nx_1ghz.early
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -55,7 +57,8 @@ clean:
 signoff: nx_slice-gds nx_slice-eco nx_slice-views fathom_nx-gds
 	signoff run signoff/nx_slice.toml -j $(THREADS)
 	signoff run signoff/fathom_nx.toml -j $(THREADS)
-	$(MAKE) check-floorplan-top sims targets
+	$(MAKE) check-floorplan-top sims
+	CORE_PERIOD_PS=1176 $(MAKE) targets
 	$(MAKE) signoff-1ghz
 
 # The 1 GHz grade signs off the same layout with its own period. The netlist simulations have no cell delays, so

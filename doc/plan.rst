@@ -480,6 +480,14 @@ mean arrival to the slice pins' arrival plus that delay, and delay buffers at th
 cfg_clk pin bring cfg_clk to the same mean. The SRAM clock pins hang on leaves of
 the register tree.
 
+Inside the slice each SRAM clock pin has a buffer of its own, driven from the
+branch above the nearest leaf buffer, so that the heavy pin arrives with the
+flops and not one buffer after them. The read clock of the two arrival SRAMs is
+driven one level further up and arrives about 40 ps earlier. The merge reads one
+arrival SRAM and writes the other in the same cycle, and the read addresses have
+over 300 ps to spare, so the early read clock is useful skew on the slice's
+worst path.
+
 The slice clock gates are enabled by the sequencer, and their test enable is
 scan_en. The west strip holds no registers and needs no clock.
 
@@ -990,6 +998,13 @@ SRAM power scales with the clock (2.12, 1.42 and 1.77 mW), and the drop shares
 stay at 0.5% in the slice and 1.9% at the top. The cycle behaviour at the pins is
 the same in both grades, and the fire credit loop stays at 5 edges with 5
 credits.
+
+One layout of each level serves both grades. Every stage of the flow builds and
+repairs at the 1 GHz period, and the 850 MHz configurations read the same
+databases with their own period. Hold checks are same-edge checks, so hold does
+not depend on the grade, and every setup path gains 176 ps at 850 MHz. The
+hand-off views are shared too, except the plain SDC files, which are written for
+each grade. Liberty written at either period is the same.
 
 For the grade the head result's queue-full bit became a register (section Ready
 queues and engine pick). A proof (``make formal``) shows that it equals the full

@@ -2,7 +2,6 @@
 SLICE_DIR := build/nx_slice
 SLICE_FLOW := flow/nx_slice
 FLOW_COMMON := flow/common
-SLICE_PERIOD_PS := $(or $(CORE_PERIOD_PS),1176)
 
 # Every slice stage runs on six threads, so a rerun gives the same database.
 SLICE_THREADS := 6
@@ -59,7 +58,7 @@ $(SLICE_DIR)/place.inputs: $(SLICE_DIR)/3_gpl.odb constraints/nx_slice_func.sdc 
 
 # STAGES
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.inputs
-	$(call run_stage,DESIGN=nx_slice OUT_DIR=$(SLICE_DIR) CLOCK_PERIOD_PS=$(SLICE_PERIOD_PS) \
+	$(call run_stage,DESIGN=nx_slice OUT_DIR=$(SLICE_DIR) \
 		RTL_FILES="$(SLICE_RTL)" yosys -c $(FLOW_COMMON)/synth.tcl,synthesis,$(SLICE_DIR)/1_synth.log)
 	awk -f $(FLOW_COMMON)/cell_count.awk $(SLICE_DIR)/synth_stat.txt > $(SLICE_DIR)/CELLS.txt
 	@cat $(SLICE_DIR)/CELLS.txt

@@ -93,17 +93,25 @@ SLICE_MODES := func shift
 TOP_SRAM_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeregfile_128x64.lib
 SLICE_SRAM_LIBS := $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeram7_128x64.lib
 
-# Level, its build folder, mode, corner and the macro Liberty files of that corner.
+# SPEED GRADES
+# Both grades share the layout, so they share every view but the SDC. Liberty written at either period is the same.
+GRADES := 850mhz 1ghz
+GRADE_SUFFIX.850mhz :=
+GRADE_SUFFIX.1ghz := _1ghz
+GRADE_PERIOD.850mhz := 1176
+GRADE_PERIOD.1ghz := 1000
+
+# Level, its build folder, mode, corner, the macro Liberty files of that corner and the grade.
 define plain_sdc
-$(2)/sdc/$(1)_$(3)_$(4).slack: $(2)/sdc/$(1)_$(3)_$(4).sdc
-$(2)/sdc/$(1)_$(3)_$(4).sdc: $(2)/sdc.inputs
+$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack: $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
+$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc: $(2)/sdc.inputs
 	@mkdir -p $$(@D)
-	$$(call run_stage,CORNER=$(4) MACRO_LIBS='$(5)' INPUT_DB=$(2)/6_final.odb INPUT_SPEF=$(2)/6_final.spef \
-		BLOCK_SDC=constraints/$(1)_$(3).sdc OUTPUT_SDC=$$@ OUTPUT_SLACK=$(2)/sdc/$(1)_$(3)_$(4).slack \
-		$(HANDOFF_OPENROAD) $(FLOW_COMMON)/sdc_export.tcl,$(3) SDC at $(4),$(2)/sdc/$(1)_$(3)_$(4).log)
-$(1)-sdc: $(2)/sdc/$(1)_$(3)_$(4).sdc
-PLAIN_SDC.$(1) += $(1)_$(3)_$(4).sdc
-SLACK.$(1) += $(2)/sdc/$(1)_$(3)_$(4).slack
+	$$(call run_stage,CORE_PERIOD_PS=$(GRADE_PERIOD.$(6)) CORNER=$(4) MACRO_LIBS='$(5)' INPUT_DB=$(2)/6_final.odb \
+		INPUT_SPEF=$(2)/6_final.spef BLOCK_SDC=constraints/$(1)_$(3).sdc OUTPUT_SDC=$$@ \
+		OUTPUT_SLACK=$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack $(HANDOFF_OPENROAD) $(FLOW_COMMON)/sdc_export.tcl,$(3) SDC at $(4) for $(6),$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).log)
+$(1)-sdc: $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
+PLAIN_SDC.$(1) += $(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
+SLACK.$(1) += $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack
 endef
 
 $(TOP_BUILD)/sdc.inputs: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(SDC_HELPER) \
@@ -116,20 +124,20 @@ $(SLICE_DIR)/sdc.inputs: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef \
 		$(FLOW_COMMON)/sdc_export.tcl FORCE
 	$(content_stamp)
 
-$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(TOP_VIEWS)/nx_slice_$(corner).lib))))
-$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(TOP_VIEWS)/nx_slice_$(corner).lib,$(grade))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade))))))
 
 # PLAIN SDC CHECK
 # Each hand-off SDC is read by OpenSTA on the hand-off netlist, parasitics and Liberty of its level, and must read
 # without any message, source no file and give the worst setup and hold slack that the committed SDC gave.
 define sdc_check
-$(2)/sdc/$(1)_$(3)_$(4).check: $(2)/sdc_check.inputs
+$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check: $(2)/sdc_check.inputs
 	@rm -f $$@
 	$$(call run_stage,CORNER=$(4) MODE=$(3) DESIGN=$(1) MACRO_LIBS='$(5)' NETLIST=$(HANDOFF)/$(1)/$(1).v \
-		SPEF=$(HANDOFF)/$(1)/$(1).spef PLAIN_SDC=$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc \
-		COMMITTED_SLACK=$(2)/sdc/$(1)_$(3)_$(4).slack OUTPUT_REPORT=$$@ \
-		sta -no_splash -exit $(FLOW_COMMON)/sdc_check.tcl,$(3) SDC check at $(4),$(2)/sdc/$(1)_$(3)_$(4).check.log)
-SDC_CHECKS += $(2)/sdc/$(1)_$(3)_$(4).check
+		SPEF=$(HANDOFF)/$(1)/$(1).spef PLAIN_SDC=$(HANDOFF)/$(1)/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc \
+		COMMITTED_SLACK=$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack OUTPUT_REPORT=$$@ \
+		sta -no_splash -exit $(FLOW_COMMON)/sdc_check.tcl,$(3) SDC check at $(4) for $(6),$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check.log)
+SDC_CHECKS += $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check
 endef
 
 $(TOP_BUILD)/sdc_check.inputs: $(addprefix $(HANDOFF)/fathom_nx/,fathom_nx.v fathom_nx.spef $(PLAIN_SDC.fathom_nx)) \
@@ -141,8 +149,8 @@ $(SLICE_DIR)/sdc_check.inputs: $(addprefix $(HANDOFF)/nx_slice/,nx_slice.v nx_sl
 		$(SLACK.nx_slice) $(FLOW_COMMON)/settings.tcl $(FLOW_COMMON)/sdc_check.tcl FORCE
 	$(content_stamp)
 
-$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(HANDOFF)/nx_slice/nx_slice_$(corner).lib))))
-$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(HANDOFF)/nx_slice/nx_slice_$(corner).lib,$(grade))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade))))))
 
 # COPIES
 # Each entry gives the name in the hand-off, its source, and for the manifest the stage or file that made it, which
@@ -168,7 +176,7 @@ $(foreach corner,slow typical fast,$(eval $(call handoff_view,fathom_nx/fathom_n
 $(eval $(call handoff_copy,fathom_nx/fathom_nx.v,$(TOP_BUILD)/6_final.v,stage fathom_nx-final (flow/fathom_nx/final.tcl)))
 $(eval $(call handoff_copy,fathom_nx/fathom_nx_pg.v,$(TOP_BUILD)/6_final_pg.v,stage fathom_nx-netlist-pg (flow/common/netlist.tcl)))
 $(eval $(call handoff_copy,fathom_nx/fathom_nx.spef,$(TOP_BUILD)/6_final.spef,stage fathom_nx-final (flow/fathom_nx/final.tcl)))
-$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,fathom_nx/fathom_nx_$(mode)_$(corner).sdc,$(TOP_BUILD)/sdc/fathom_nx_$(mode)_$(corner).sdc,stage fathom_nx-sdc (flow/common/sdc_export.tcl on constraints/fathom_nx_$(mode).sdc CORNER=$(corner))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,fathom_nx/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,$(TOP_BUILD)/sdc/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,stage fathom_nx-sdc (flow/common/sdc_export.tcl on constraints/fathom_nx_$(mode).sdc CORNER=$(corner) CORE_PERIOD_PS=$(GRADE_PERIOD.$(grade))))))))
 $(foreach mode,$(TOP_MODES),$(eval $(call handoff_copy,fathom_nx/committed/fathom_nx_$(mode).sdc,constraints/fathom_nx_$(mode).sdc,committed constraints/fathom_nx_$(mode).sdc,no)))
 $(eval $(call handoff_copy,fathom_nx/fathom_nx.upf,upf/fathom_nx.upf,committed upf/fathom_nx.upf))
 $(eval $(call handoff_copy,fathom_nx/bumps.csv,$(TOP_FLOW)/bumps.csv,committed; generated by flow/fathom_nx/bumps.tcl (make fathom_nx-bumps)))
@@ -179,7 +187,7 @@ $(foreach corner,slow typical fast,$(eval $(call handoff_view,nx_slice/nx_slice_
 $(eval $(call handoff_copy,nx_slice/nx_slice.v,$(SLICE_DIR)/6_final.v,stage nx_slice-final (flow/common/final.tcl)))
 $(eval $(call handoff_copy,nx_slice/nx_slice_pg.v,$(SLICE_DIR)/6_final_pg.v,stage nx_slice-netlist-pg (flow/common/netlist.tcl)))
 $(eval $(call handoff_copy,nx_slice/nx_slice.spef,$(SLICE_DIR)/6_final.spef,stage nx_slice-final (flow/common/final.tcl)))
-$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,nx_slice/nx_slice_$(mode)_$(corner).sdc,$(SLICE_DIR)/sdc/nx_slice_$(mode)_$(corner).sdc,stage nx_slice-sdc (flow/common/sdc_export.tcl on constraints/nx_slice_$(mode).sdc CORNER=$(corner))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,nx_slice/nx_slice$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,$(SLICE_DIR)/sdc/nx_slice$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,stage nx_slice-sdc (flow/common/sdc_export.tcl on constraints/nx_slice_$(mode).sdc CORNER=$(corner) CORE_PERIOD_PS=$(GRADE_PERIOD.$(grade))))))))
 $(foreach mode,$(SLICE_MODES),$(eval $(call handoff_copy,nx_slice/committed/nx_slice_$(mode).sdc,constraints/nx_slice_$(mode).sdc,committed constraints/nx_slice_$(mode).sdc,no)))
 $(eval $(call handoff_copy,nx_slice/nx_slice.upf,upf/nx_slice.upf,committed upf/nx_slice.upf))
 

@@ -11,14 +11,17 @@ gds = "build/fathom_nx/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fathom_nx_func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "xoff"
 sdc = ["constraints/fathom_nx_xoff.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fathom_nx_shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -44,10 +44,12 @@ load_ff = 4
 [[mode]]
 name = "func"
 sdc = ["constraints/nx_slice_func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/nx_slice_shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[macro]]
 name = "fakeregfile_128x64"

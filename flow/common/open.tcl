@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+set ::env(CORE_PERIOD_PS) $layout_period_ps
 
 set_thread_count $::env(THREADS)
 suppress_message STA 1212

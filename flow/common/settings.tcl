@@ -27,6 +27,11 @@ proc cell_libs {tag corner} {
         $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 
+# LAYOUT PERIOD
+# One layout serves both speed grades, so every stage builds and repairs it at the 1 GHz grade's core_clk period.
+# Sign-off and the target scripts read the same SDC files with the period of the grade that they judge.
+set layout_period_ps 1000
+
 # CORNERS
 # The flow repairs at the slow and fast corners. The typical corner serves only the block's views.
 set corners {slow SS fast FF}

@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 
 set top $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
-set period $::env(CLOCK_PERIOD_PS)
+set period $layout_period_ps
 
 set logic_libs {}
 foreach tag [list $logic_vt $quiet_vt] {

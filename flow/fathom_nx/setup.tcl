@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+set ::env(CORE_PERIOD_PS) $layout_period_ps
 
 set platform $platform_dir
 set build build/fathom_nx

@@ -1,7 +1,7 @@
 source flow/common/settings.tcl
 
 set build build/fathom_nx
-set period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
+set period $layout_period_ps
 set top_macros {fakeram_256x64 fakeregfile_128x64}
 
 set logic_libs [concat [cell_libs $logic_vt SS] [cell_libs $quiet_vt SS]]

@@ -30,38 +30,46 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$logic_vt \
     -sink_clustering_enable -apply_ndr none
 
 # SRAM CLOCK BUFFERS
-# Each SRAM gets a buffer of its own at the leaf level, driven from the net that feeds the nearest leaf buffer.
-# Its clock pins then arrive with the flops without loading a leaf net, whose flops would see the slew.
+# Each SRAM clock pin gets a buffer of its own in place of the last two levels of the tree, driven from the branch
+# above the nearest leaf buffer. An SRAM's clock pins load a buffer about ten times as much as a leaf's flops, and
+# hung one level lower they arrived 70 ps after the flops, which the read path behind the arrival SRAMs and the hold
+# repair at every SRAM input both paid for. The arrival SRAMs' read clock is taken one level further up still: the
+# merge reads one of them and writes the other within the cycle, and their read addresses have over 300 ps to spare.
 # SRAMs are taken in name order, so that the buffers' names do not depend on the handles' addresses.
 set srams [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap iterm $sram_clocks {$iterm getInst}]]
 set index 0
 foreach sram $srams {
-    set pins [lmap iterm $sram_clocks {expr {[$iterm getInst] eq $sram ? $iterm : [continue]}}]
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set nearest ""
-    set best 1e12
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf* [$inst getName]]} continue
-        lassign [$inst getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $inst
+    foreach iterm $sram_clocks {
+        if {[$iterm getInst] ne $sram} continue
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        set best 1e12
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf* [$inst getName]]} continue
+            lassign [$inst getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $inst
+            }
         }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$logic_vt] sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
+        set tap [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+        if {[[$iterm getMTerm] getName] eq "rclk"} {
+            set tap [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$logic_vt] \
+            sram_clock_buffer_$index]
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
         $iterm connect $net
+        $buffer setLocation [expr {$x + 2000}] $y
+        $buffer setPlacementStatus PLACED
+        puts "clock: [$sram getName]/[[$iterm getMTerm] getName] on sram_clock_buffer_$index, from [$tap getName]'s input"
+        incr index
     }
-    $buffer setLocation [expr {$x + 2000}] $y
-    $buffer setPlacementStatus PLACED
-    puts "clock: [$sram getName] on sram_clock_buffer_$index beside [$nearest getName]"
-    incr index
 }
 detailed_placement
 

@@ -5,12 +5,13 @@ source $block_dir/setup.tcl
 set report_dir $::env(REPORT_DIR)
 
 # PARASITICS
-# Sign-off's own extraction is used when a sign-off run has left it, else the flow's.
+# Sign-off's own extraction is used when a sign-off run has left it for this database, else the flow's. Extraction
+# older than the database belongs to an earlier layout.
 set signoff_spef {slow SS fast FF}
 proc read_parasitics {} {
     foreach corner [dict keys $::corners] {
         set spef $::env(SIGNOFF_DIR)/parasitics/[dict get $::signoff_spef $corner].spef
-        if {![file exists $spef]} {
+        if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(INPUT_DB)]} {
             set spef $::env(INPUT_SPEF)
         }
         puts "eco: $corner parasitics from $spef"
