@@ -142,7 +142,7 @@ module fathom_nx
   logic [ENGINES-1:0]       queue_full_next;
   logic [ENGINES-1:0][4:0]  queue_count;
   logic                     credit_write;
-  logic [3:0]               credit_write_engine;
+  logic [ENGINES-1:0]       credit_write_engine;
   logic [3:0]               credit_write_value;
   logic [ENGINES-1:0][3:0]  credit_count;
 
@@ -150,6 +150,14 @@ module fathom_nx
   logic                     request;
   logic                     request_write;
   logic [15:0]              request_address;
+  logic                     request_control;
+  logic                     request_credit;
+  logic                     request_queue;
+  logic                     request_table;
+  logic                     request_slice;
+  logic [ENGINES-1:0]       request_engine_select;
+  logic [3:0]               request_control_select;
+  logic [SLICES-1:0]        request_slice_select;
   logic [31:0]              request_write_data;
   logic                     core_active;
   logic                     core_ack;
@@ -409,75 +417,91 @@ module fathom_nx
 
   // CONFIGURATION
   nx_axi_slave u_axi_slave (
-    .clk                (cfg_clk),
-    .reset              (cfg_reset),
-    .axi_awvalid        (axi_awvalid),
-    .axi_awready        (axi_awready),
-    .axi_awaddr         (axi_awaddr),
-    .axi_wvalid         (axi_wvalid),
-    .axi_wready         (axi_wready),
-    .axi_wdata          (axi_wdata),
-    .axi_bvalid         (axi_bvalid),
-    .axi_bready         (axi_bready),
-    .axi_bresp          (axi_bresp),
-    .axi_arvalid        (axi_arvalid),
-    .axi_arready        (axi_arready),
-    .axi_araddr         (axi_araddr),
-    .axi_rvalid         (axi_rvalid),
-    .axi_rready         (axi_rready),
-    .axi_rdata          (axi_rdata),
-    .axi_rresp          (axi_rresp),
-    .core_down          (core_down),
-    .request            (request),
-    .request_write      (request_write),
-    .request_address    (request_address),
-    .request_write_data (request_write_data),
-    .core_active        (core_active),
-    .core_ack           (core_ack),
-    .core_response      (core_response),
-    .core_read_data     (core_read_data)
+    .clk                    (cfg_clk),
+    .reset                  (cfg_reset),
+    .axi_awvalid            (axi_awvalid),
+    .axi_awready            (axi_awready),
+    .axi_awaddr             (axi_awaddr),
+    .axi_wvalid             (axi_wvalid),
+    .axi_wready             (axi_wready),
+    .axi_wdata              (axi_wdata),
+    .axi_bvalid             (axi_bvalid),
+    .axi_bready             (axi_bready),
+    .axi_bresp              (axi_bresp),
+    .axi_arvalid            (axi_arvalid),
+    .axi_arready            (axi_arready),
+    .axi_araddr             (axi_araddr),
+    .axi_rvalid             (axi_rvalid),
+    .axi_rready             (axi_rready),
+    .axi_rdata              (axi_rdata),
+    .axi_rresp              (axi_rresp),
+    .core_down              (core_down),
+    .request                (request),
+    .request_write          (request_write),
+    .request_address        (request_address),
+    .request_write_data     (request_write_data),
+    .request_control        (request_control),
+    .request_credit         (request_credit),
+    .request_queue          (request_queue),
+    .request_table          (request_table),
+    .request_slice          (request_slice),
+    .request_engine_select  (request_engine_select),
+    .request_control_select (request_control_select),
+    .request_slice_select   (request_slice_select),
+    .core_active            (core_active),
+    .core_ack               (core_ack),
+    .core_response          (core_response),
+    .core_read_data         (core_read_data)
   );
 
   nx_cfg_regs u_cfg_regs (
-    .clk                 (core_clk),
-    .reset               (core_reset),
-    .request             (request),
-    .request_write       (request_write),
-    .request_address     (request_address),
-    .request_write_data  (request_write_data),
-    .core_active         (core_active),
-    .core_ack            (core_ack),
-    .core_response       (core_response),
-    .core_read_data      (core_read_data),
-    .power_on            (power_on),
-    .start               (start),
-    .force_off           (force_off),
-    .close_begin         (close_begin),
-    .close_abort         (close_abort),
-    .close_lost          (close_lost),
-    .flush               (flush),
-    .flush_count         (flush_count),
-    .power_state         (power_state),
-    .pwr_good_sync       (pwr_good_sync),
-    .slice_open          (slice_open),
-    .run                 (run),
-    .slice_idle          (idle),
-    .credit_write        (credit_write),
-    .credit_write_engine (credit_write_engine),
-    .credit_write_value  (credit_write_value),
-    .credit_count        (credit_count),
-    .queue_count         (queue_count),
-    .table_request       (table_request),
-    .table_write         (table_write),
-    .table_address       (table_address),
-    .table_write_data    (table_write_data),
-    .table_read_data     (table_read_data),
-    .slice_cfg_req       (slice_cfg_req),
-    .slice_cfg_we        (slice_cfg_we),
-    .slice_cfg_addr      (slice_cfg_addr),
-    .slice_cfg_wdata     (slice_cfg_wdata),
-    .slice_cfg_ack       (cfg_ack),
-    .slice_cfg_rdata     (cfg_rdata)
+    .clk                    (core_clk),
+    .reset                  (core_reset),
+    .request                (request),
+    .request_write          (request_write),
+    .request_address        (request_address),
+    .request_write_data     (request_write_data),
+    .request_control        (request_control),
+    .request_credit         (request_credit),
+    .request_queue          (request_queue),
+    .request_table          (request_table),
+    .request_slice          (request_slice),
+    .request_engine_select  (request_engine_select),
+    .request_control_select (request_control_select),
+    .request_slice_select   (request_slice_select),
+    .core_active            (core_active),
+    .core_ack               (core_ack),
+    .core_response          (core_response),
+    .core_read_data         (core_read_data),
+    .power_on               (power_on),
+    .start                  (start),
+    .force_off              (force_off),
+    .close_begin            (close_begin),
+    .close_abort            (close_abort),
+    .close_lost             (close_lost),
+    .flush                  (flush),
+    .flush_count            (flush_count),
+    .power_state            (power_state),
+    .pwr_good_sync          (pwr_good_sync),
+    .slice_open             (slice_open),
+    .run                    (run),
+    .slice_idle             (idle),
+    .credit_write           (credit_write),
+    .credit_write_engine    (credit_write_engine),
+    .credit_write_value     (credit_write_value),
+    .credit_count           (credit_count),
+    .queue_count            (queue_count),
+    .table_request          (table_request),
+    .table_write            (table_write),
+    .table_address          (table_address),
+    .table_write_data       (table_write_data),
+    .table_read_data        (table_read_data),
+    .slice_cfg_req          (slice_cfg_req),
+    .slice_cfg_we           (slice_cfg_we),
+    .slice_cfg_addr         (slice_cfg_addr),
+    .slice_cfg_wdata        (slice_cfg_wdata),
+    .slice_cfg_ack          (cfg_ack),
+    .slice_cfg_rdata        (cfg_rdata)
   );
 
 endmodule

@@ -25,6 +25,14 @@ module nx_axi_slave (
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [31:0] request_write_data,
+  output logic        request_control,          // decoded from request_address
+  output logic        request_credit,
+  output logic        request_queue,
+  output logic        request_table,
+  output logic        request_slice,
+  output logic [15:0] request_engine_select,    // one-hot
+  output logic [3:0]  request_control_select,   // one-hot
+  output logic [3:0]  request_slice_select,     // one-hot
   input  logic        core_active,
   input  logic        core_ack,
   input  logic [1:0]  core_response,
@@ -33,12 +41,13 @@ module nx_axi_slave (
 
   localparam logic [1:0] SLVERR = 2'd2;
 
-  logic       take_write;
-  logic       take_read;
-  logic       accept_write;
-  logic       accept_read;
-  logic       free;
-  logic [1:0] response;
+  logic        take_write;
+  logic        take_read;
+  logic        accept_write;
+  logic        accept_read;
+  logic        free;
+  logic [1:0]  response;
+  logic [15:0] access_address;
 
   // ACCEPT
   // The readies rise one cycle after the valids are seen, so they can come
@@ -72,6 +81,24 @@ module nx_axi_slave (
     end else if (accept_read) begin
       request_write   <= 1'b0;
       request_address <= axi_araddr;
+    end
+  end
+
+  // ADDRESS DECODE
+  // The access is decoded on cfg_clk and loaded with request_address, so every path into the core_clk registers
+  // starts at a register and passes only the read mux or the access sequence.
+  assign access_address = accept_write ? axi_awaddr : axi_araddr;
+
+  always_ff @(posedge clk) begin
+    if (accept_write || accept_read) begin
+      request_control        <= access_address[15:4] == 12'h000;
+      request_credit         <= access_address[15:6] == 10'b0000_0001_00;
+      request_queue          <= access_address[15:6] == 10'b0000_0010_00;
+      request_table          <= access_address[15:12] == 4'h1;
+      request_slice          <= access_address[15:14] == 2'b01 && !access_address[11];
+      request_engine_select  <= 16'(1) << access_address[5:2];
+      request_control_select <= 4'(1) << access_address[3:2];
+      request_slice_select   <= 4'(1) << access_address[13:12];
     end
   end
 

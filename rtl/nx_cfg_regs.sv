@@ -11,6 +11,14 @@ module nx_cfg_regs
   input  logic [15:0]              request_address,   // byte address, bits 1:0 ignored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]              request_write_data,
+  input  logic                     request_control,
+  input  logic                     request_credit,
+  input  logic                     request_queue,
+  input  logic                     request_table,
+  input  logic                     request_slice,
+  input  logic [ENGINES-1:0]       request_engine_select,
+  input  logic [3:0]               request_control_select,
+  input  logic [SLICES-1:0]        request_slice_select,
   output logic                     core_active,
   output logic                     core_ack,
   output logic [1:0]               core_response,
@@ -31,7 +39,7 @@ module nx_cfg_regs
   input  logic [SLICES-1:0]        slice_idle,
 
   output logic                     credit_write,
-  output logic [3:0]               credit_write_engine,
+  output logic [ENGINES-1:0]       credit_write_engine,   // one-hot
   output logic [3:0]               credit_write_value,
   input  logic [ENGINES-1:0][3:0]  credit_count,
   input  logic [ENGINES-1:0][4:0]  queue_count,
@@ -63,14 +71,7 @@ module nx_cfg_regs
   logic [2:0]  step;
   logic        first;
   logic        high_half;
-  logic        is_control;
-  logic        is_credit;
-  logic        is_queue;
   logic        is_register;
-  logic        is_table;
-  logic        is_slice;
-  logic [1:0]  slice_index;
-  logic [3:0]  engine;
   logic        stage_low;
   logic        slice_refused;
   logic        finish_now;
@@ -81,17 +82,12 @@ module nx_cfg_regs
   logic        pwr_lost;
   logic [15:0] flushed;
   logic [63:0] slice_data;
+  logic [3:0][31:0] control_data;
 
-  // ADDRESS DECODE
+  // ACCESS KIND
+  // The access kind and selects come decoded from cfg_clk registers that load with request_address.
   assign high_half   = request_address[2];
-  assign engine      = request_address[5:2];
-  assign slice_index = request_address[13:12];
-  assign is_control  = request_address[15:4] == 12'h000;
-  assign is_credit   = request_address[15:6] == 10'b0000_0001_00;
-  assign is_queue    = request_address[15:6] == 10'b0000_0010_00;
-  assign is_register = is_control || is_credit || is_queue;
-  assign is_table    = request_address[15:12] == 4'h1;
-  assign is_slice    = request_address[15:14] == 2'b01 && !request_address[11];
+  assign is_register = request_control || request_credit || request_queue;
 
   // ACCESS SEQUENCE
   // An access starts when the request is seen with the previous one fully
@@ -99,10 +95,10 @@ module nx_cfg_regs
   assign waiting       = busy && !core_ack;
   assign first         = waiting && step == 3'd0;
   assign stage_low     = request_write && !high_half;
-  assign slice_refused = is_slice && !slice_open;
-  assign finish_now    = is_register || (is_table && stage_low) || (is_slice && (stage_low || !slice_open)) || !(is_table || is_slice);
-  assign table_done    = waiting && is_table && step == (request_write ? TABLE_WRITE_DONE : TABLE_READ_DONE);
-  assign slice_done    = waiting && is_slice && step == SLICE_DONE;
+  assign slice_refused = request_slice && !slice_open;
+  assign finish_now    = is_register || (request_table && stage_low) || (request_slice && (stage_low || !slice_open)) || !(request_table || request_slice);
+  assign table_done    = waiting && request_table && step == (request_write ? TABLE_WRITE_DONE : TABLE_READ_DONE);
+  assign slice_done    = waiting && request_slice && step == SLICE_DONE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,7 +132,7 @@ module nx_cfg_regs
       core_read_data <= register_data;
       if (slice_refused)
         core_response <= SLVERR;
-      else if (is_register || is_table || is_slice)
+      else if (is_register || request_table || request_slice)
         core_response <= OKAY;
       else
         core_response <= DECERR;
@@ -144,26 +140,28 @@ module nx_cfg_regs
       core_read_data <= high_half ? table_read_data[63:32] : table_read_data[31:0];
     end else if (slice_done) begin
       core_read_data <= high_half ? slice_data[63:32] : slice_data[31:0];
-      core_response  <= slice_cfg_ack[slice_index] ? OKAY : SLVERR;
+      core_response  <= |(slice_cfg_ack & request_slice_select) ? OKAY : SLVERR;
     end
   end
 
   // REGISTER READ
+  // The selects are one-hot, so each read is an AND-OR of the registers.
+  assign control_data[0] = 32'({start, power_on});
+  assign control_data[1] = 32'({slice_idle, run, slice_open, pwr_good_sync, power_state});
+  assign control_data[2] = 32'(pwr_lost);
+  assign control_data[3] = 32'(flushed);
+
   always_comb begin
     register_data = '0;
-    if (is_credit)
-      register_data[3:0] = credit_count[engine];
-    else if (is_queue)
-      register_data[4:0] = queue_count[engine];
-    else if (is_control) begin
-      case (request_address[3:2])
-        2'd0: register_data[1:0]  = {start, power_on};
-        2'd1: register_data[9:0]  = {slice_idle, run, slice_open, pwr_good_sync, power_state};
-        2'd2: register_data[0]    = pwr_lost;
-        2'd3: register_data[15:0] = flushed;
-        default: begin
-        end
-      endcase
+    if (request_credit) begin
+      for (int e = 0; e < ENGINES; e++)
+        register_data[3:0] = register_data[3:0] | (credit_count[e] & {4{request_engine_select[e]}});
+    end else if (request_queue) begin
+      for (int e = 0; e < ENGINES; e++)
+        register_data[4:0] = register_data[4:0] | (queue_count[e] & {5{request_engine_select[e]}});
+    end else if (request_control) begin
+      for (int r = 0; r < 4; r++)
+        register_data = register_data | (control_data[r] & {32{request_control_select[r]}});
     end
   end
 
@@ -177,40 +175,40 @@ module nx_cfg_regs
     end else if (close_begin) begin
       power_on <= power_on && !close_abort;
       start    <= 1'b0;
-    end else if (first && request_write && is_control && request_address[3:2] == 2'd0) begin
+    end else if (first && request_write && request_control && request_control_select[0]) begin
       power_on <= request_write_data[0];
       start    <= request_write_data[1];
     end
   end
 
-  assign force_off = first && request_write && is_control && request_address[3:2] == 2'd0 && request_write_data[2];
+  assign force_off = first && request_write && request_control && request_control_select[0] && request_write_data[2];
 
   always_ff @(posedge clk) begin
     if (reset)
       pwr_lost <= 1'b0;
     else if (close_lost)
       pwr_lost <= 1'b1;
-    else if (first && request_write && is_control && request_address[3:2] == 2'd2 && request_write_data[0])
+    else if (first && request_write && request_control && request_control_select[2] && request_write_data[0])
       pwr_lost <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       flushed <= '0;
-    else if (first && request_write && is_control && request_address[3:2] == 2'd3)
+    else if (first && request_write && request_control && request_control_select[3])
       flushed <= flush ? 16'(flush_count) : '0;
     else if (flush)
       flushed <= flushed + 16'(flush_count);
   end
 
   // ENGINE CREDITS
-  assign credit_write        = first && request_write && is_credit;
-  assign credit_write_engine = engine;
+  assign credit_write        = first && request_write && request_credit;
+  assign credit_write_engine = request_engine_select;
   assign credit_write_value  = request_write_data[3:0];
 
   // STAGED LOW WORD
   always_ff @(posedge clk) begin
-    if (first && stage_low && (is_table || (is_slice && slice_open)))
+    if (first && stage_low && (request_table || (request_slice && slice_open)))
       staged_low <= request_write_data;
   end
 
@@ -219,7 +217,7 @@ module nx_cfg_regs
     if (reset)
       table_request <= 1'b0;
     else
-      table_request <= first && is_table && !stage_low;
+      table_request <= first && request_table && !stage_low;
   end
 
   assign table_write      = request_write;
@@ -231,12 +229,17 @@ module nx_cfg_regs
     if (reset)
       slice_cfg_req <= '0;
     else
-      slice_cfg_req <= {SLICES{first && is_slice && slice_open && !stage_low}} & (SLICES'(1) << slice_index);
+      slice_cfg_req <= {SLICES{first && request_slice && slice_open && !stage_low}} & request_slice_select;
   end
 
   assign slice_cfg_we    = request_write;
   assign slice_cfg_addr  = request_address[10:3];
   assign slice_cfg_wdata = {request_write_data, staged_low};
-  assign slice_data      = slice_cfg_rdata[slice_index];
+
+  always_comb begin
+    slice_data = '0;
+    for (int s = 0; s < SLICES; s++)
+      slice_data = slice_data | (slice_cfg_rdata[s] & {64{request_slice_select[s]}});
+  end
 
 endmodule

@@ -7,7 +7,7 @@ module nx_engine_pick
 
   input  logic [ENGINES-1:0]       credit,
   input  logic                     credit_write,
-  input  logic [3:0]               credit_write_engine,
+  input  logic [ENGINES-1:0]       credit_write_engine,   // one-hot
   input  logic [3:0]               credit_write_value,
   output logic [ENGINES-1:0][3:0]  credit_count,
 
@@ -61,7 +61,7 @@ module nx_engine_pick
     logic [3:0] count_after_return;
     logic [3:0] count_after_pick;
 
-    assign write              = credit_write && credit_write_engine == e;
+    assign write              = credit_write && credit_write_engine[e];
     assign credit_ge3         = credit_count[e] >= 4'd3;
     assign count_after_return = credit_count[e] + (credit_return[e] && credit_count[e] != 4'd15);
     assign count_after_pick   = credit_return[e] ? credit_count[e] : credit_count[e] - 1'b1;
