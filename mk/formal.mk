@@ -3,7 +3,7 @@
 
 FORMAL_DIR := build/formal
 FORMAL_SECONDS := 300
-FORMAL_PROOFS := head_full
+FORMAL_PROOFS := head_full request_decode
 
 .PHONY: formal formal-tools formal-selftest
 
@@ -23,23 +23,31 @@ $(FORMAL_DIR)/%.pass: tests/formal/%.sby tests/formal/%_check.sv $(wildcard rtl/
 	  echo "formal: $* did not pass, see $(FORMAL_DIR)/$*.log"; exit 1; fi
 	@touch $@
 
-# SELF-TEST
-# The head's next engine taken from result[0] after a pop, which is the entry that leaves. The proof must find a
-# counterexample to its assertion, and an error or time-out does not count.
-FORMAL_STALE := $(FORMAL_DIR)/stale_head
+# SELF-TESTS
+# Each proof reads a copy of one RTL file with a fault put in by a sed script and must find a counterexample to its
+# assertion. An error or time-out does not count.
+formal-selftest: formal-tools formal-selftest-head_full formal-selftest-request_decode
 
-formal-selftest: formal-tools
-	@mkdir -p $(FORMAL_STALE)
-	sed -f tests/cases/formal_stale_head.sed rtl/nx_dispatch_lookup.sv > $(FORMAL_STALE)/nx_dispatch_lookup.sv
-	@! cmp -s rtl/nx_dispatch_lookup.sv $(FORMAL_STALE)/nx_dispatch_lookup.sv || { echo "selftest: sed changed nothing"; exit 1; }
-	sed 's|^rtl/nx_dispatch_lookup.sv$$|$(FORMAL_STALE)/nx_dispatch_lookup.sv|' tests/formal/head_full.sby \
-	  > $(FORMAL_STALE)/head_full.sby
-	@grep -qx '$(FORMAL_STALE)/nx_dispatch_lookup.sv' $(FORMAL_STALE)/head_full.sby || \
-	  { echo "selftest: the proof still reads rtl/nx_dispatch_lookup.sv"; exit 1; }
-	@status=0; timeout $(FORMAL_SECONDS) sby -f -d $(FORMAL_STALE)/run $(FORMAL_STALE)/head_full.sby \
-	  > $(FORMAL_STALE)/run.log 2>&1 || status=$$?; \
-	grep -E 'Assert failed|DONE' $(FORMAL_STALE)/run.log; \
-	if [ $$status -eq 0 ]; then echo "selftest: the proof passed a stale head"; exit 1; fi; \
-	if ! grep -q 'DONE (FAIL' $(FORMAL_STALE)/run.log || ! grep -q 'Assert failed' $(FORMAL_STALE)/run.log; then \
-	  echo "selftest: the proof stopped without a counterexample, see $(FORMAL_STALE)/run.log"; exit 1; fi
-	@echo "selftest: head_full fails on a stale head as expected"
+# The head's next engine taken from result[0] after a pop, which is the entry that leaves.
+formal-selftest-head_full: SELFTEST_RTL := nx_dispatch_lookup.sv
+formal-selftest-head_full: SELFTEST_SED := tests/cases/formal_stale_head.sed
+
+# A read decoded from the write address.
+formal-selftest-request_decode: SELFTEST_RTL := nx_axi_slave.sv
+formal-selftest-request_decode: SELFTEST_SED := tests/cases/formal_read_decode.sed
+
+formal-selftest-%: formal-tools
+	@mkdir -p $(FORMAL_DIR)/selftest_$*
+	sed -f $(SELFTEST_SED) rtl/$(SELFTEST_RTL) > $(FORMAL_DIR)/selftest_$*/$(SELFTEST_RTL)
+	@! cmp -s rtl/$(SELFTEST_RTL) $(FORMAL_DIR)/selftest_$*/$(SELFTEST_RTL) || { echo "selftest: sed changed nothing"; exit 1; }
+	sed 's|^rtl/$(SELFTEST_RTL)$$|$(FORMAL_DIR)/selftest_$*/$(SELFTEST_RTL)|' tests/formal/$*.sby \
+	  > $(FORMAL_DIR)/selftest_$*/$*.sby
+	@grep -qx '$(FORMAL_DIR)/selftest_$*/$(SELFTEST_RTL)' $(FORMAL_DIR)/selftest_$*/$*.sby || \
+	  { echo "selftest: the proof still reads rtl/$(SELFTEST_RTL)"; exit 1; }
+	@status=0; timeout $(FORMAL_SECONDS) sby -f -d $(FORMAL_DIR)/selftest_$*/run $(FORMAL_DIR)/selftest_$*/$*.sby \
+	  > $(FORMAL_DIR)/selftest_$*/run.log 2>&1 || status=$$?; \
+	grep -E 'Assert failed|DONE' $(FORMAL_DIR)/selftest_$*/run.log; \
+	if [ $$status -eq 0 ]; then echo "selftest: $* passed on the faulty copy"; exit 1; fi; \
+	if ! grep -q 'DONE (FAIL' $(FORMAL_DIR)/selftest_$*/run.log || ! grep -q 'Assert failed' $(FORMAL_DIR)/selftest_$*/run.log; then \
+	  echo "selftest: $* stopped without a counterexample, see $(FORMAL_DIR)/selftest_$*/run.log"; exit 1; fi
+	@echo "selftest: $* fails on the faulty copy as expected"
