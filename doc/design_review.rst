@@ -202,8 +202,8 @@ of the commit that last changed this table, and passed.
      - The decode moves to the cfg_clk side so the crossing runs register to
        register, and the offset is derived again for the grade.
      - crossing slacks of both grades at SS and FF, ``make flat-timing`` for each
-       grade
-     - open
+       grade, ``make formal`` for the decode registers
+     - decode moved and proved, slacks open
    * - G4
      - Registering the pop makes the fire credit loop 6 edges. With 5 credits one
        slice fires 5 times in 6 cycles, and with 6 credits the bench's occupancy

@@ -284,6 +284,53 @@ keep a fixed phase, so the crossing is a timed path of one core period and uses
 no synchronizer. Slice accesses reach the slice over its cfg port, which has a
 fixed latency of four edges from request to capture of the acknowledge.
 
+The address is decoded on the cfg_clk side. The AXI slave decodes the address of
+each accepted access and registers the result together with the address, in the
+same cycle and under the same accept. These registers have no reset, like the
+address register beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Register
+     - Bits
+     - Value
+   * - request_control
+     - 1
+     - address in 0x0000 to 0x000F
+   * - request_credit
+     - 1
+     - address in 0x0100 to 0x013F
+   * - request_queue
+     - 1
+     - address in 0x0200 to 0x023F
+   * - request_table
+     - 1
+     - address in 0x1000 to 0x1FFF
+   * - request_slice
+     - 1
+     - address in 0x4000 to 0x7FFF with bit 11 clear
+   * - request_engine_select
+     - 16
+     - one-hot, bit address[5:2]
+   * - request_control_select
+     - 4
+     - one-hot, bit address[3:2]
+   * - request_slice_select
+     - 4
+     - one-hot, bit address[13:12]
+
+The core_clk side uses these registers for the access sequence, the response,
+the register writes, the credit write and the read muxes, which are AND-OR trees
+on the one-hot selects. It takes only address bits 11 to 2 from the address
+register, as the table and slice word address and the high-half select. Every
+path from cfg_clk to core_clk therefore runs from a register through the access
+sequence or a read mux to a register, with no decode between. The request rises
+in the cycle that it did before, so the cycle behaviour at every port is
+unchanged. A proof (``make formal``) shows that the decode registers equal the
+decode of the address register in every cycle after the first accepted access.
+
 Errors
 ======
 
@@ -994,6 +1041,13 @@ credits.
 For the grade the head result's queue-full bit became a register (section Ready
 queues and engine pick). A proof (``make formal``) shows that it equals the full
 bit in every cycle in which the result buffer holds an entry.
+
+The address decode of the configuration crossing moved to the cfg_clk side
+(section Configuration), so the crossing runs from register to register. The
+offset between the clock pins stays 40 ps for both grades. Its derivation
+(section Offset between the clock pins) still rests on the 850 MHz layout of
+commit c55baf3, and it is derived again when a layout with the moved decode has
+been read at both grades.
 
 Cell budgets
 ============

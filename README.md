@@ -125,8 +125,12 @@ latency (the bench at 1.000 ns), SLVT and utilization targets pass, and its flat
 constraints throughout (CORE_PERIOD_PS=1000 in the flow) met the top's 1 GHz timing checks (setup +33.6 ps, hold
 +4.6 ps) and missed the slice's by 6.3 ps. Its other checks and its 850 MHz sign-off were not run.
 
-Still to do for the grade: build the layout with the grade's constraints and sign off both grades on it, move the
-crossing's decode to the cfg_clk side and derive the clock offset again, give the clamp enables local copies,
+The configuration address is now decoded on the cfg_clk side, so the cfg_clk to core_clk crossing runs from
+register to register (proved by `make formal`, bench passing). The table above still reads the layout of 22665c7,
+which predates that change, and no layout has been built with it yet.
+
+Still to do for the grade: build the layout with the grade's constraints and sign off both grades on it, derive
+the clock offset again from the crossing's slacks on that layout, give the clamp enables local copies,
 redesign the top's grid for the drop, and hand off the grade's views (`make handoff` writes those of the
 850 MHz grade only).
 
@@ -141,7 +145,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 | `make test` | the CI test (about 5 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through placement, `signoff run --early` on both levels and the floorplan check |
 | `make nx_slice-gds`, `make fathom_nx-gds` | each level to GDS, one database per stage under `build/` |
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade (about an hour and a half) |
-| `make formal` | the proof of the head result's queue-full bit (SymbiYosys, outside CI) |
+| `make formal` | the proofs of the head result's queue-full bit and of the configuration decode registers (SymbiYosys, outside CI) |
 | `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and the bump table |
 | `make nx_slice-views` | the slice's LEF and Liberty views for the top |
 | `make sim` | every testbench run |
