@@ -82,7 +82,6 @@ module nx_cfg_regs
   logic        pwr_lost;
   logic [15:0] flushed;
   logic [63:0] slice_data;
-  logic [3:0][31:0] control_data;
 
   // ACCESS KIND
   // The access kind and selects come decoded from cfg_clk registers that load with request_address.
@@ -146,11 +145,6 @@ module nx_cfg_regs
 
   // REGISTER READ
   // The selects are one-hot, so each read is an AND-OR of the registers.
-  assign control_data[0] = 32'({start, power_on});
-  assign control_data[1] = 32'({slice_idle, run, slice_open, pwr_good_sync, power_state});
-  assign control_data[2] = 32'(pwr_lost);
-  assign control_data[3] = 32'(flushed);
-
   always_comb begin
     register_data = '0;
     if (request_credit) begin
@@ -160,8 +154,10 @@ module nx_cfg_regs
       for (int e = 0; e < ENGINES; e++)
         register_data[4:0] = register_data[4:0] | (queue_count[e] & {5{request_engine_select[e]}});
     end else if (request_control) begin
-      for (int r = 0; r < 4; r++)
-        register_data = register_data | (control_data[r] & {32{request_control_select[r]}});
+      register_data = (32'({start, power_on}) & {32{request_control_select[0]}})
+                    | (32'({slice_idle, run, slice_open, pwr_good_sync, power_state}) & {32{request_control_select[1]}})
+                    | (32'(pwr_lost) & {32{request_control_select[2]}})
+                    | (32'(flushed) & {32{request_control_select[3]}});
     end
   end
 
