@@ -12,7 +12,8 @@ fixed plan added five cases (S1 to S5). Later work that changes the architecture
 is reviewed the same way. The plan of the 1 GHz grade was reviewed before its
 work began (G1 to G4), and the first RTL change for it, the registered queue-full
 bit of the head lookup result, was reviewed from the requirements and a
-description of the change (H1 and H2).
+description of the change (H1 and H2). The second, the decode of the
+configuration address on the cfg_clk side, was reviewed the same way (X1 and X2).
 
 Found sound in the first review: the formats and the value-write parity, the
 value write at edge 8, the one-deep bypass, the dispatch latency, the merge and
@@ -235,3 +236,30 @@ of the commit that last changed this table, and passed.
        load. The read-address path is a separate change.
      - slack of fathom_nx_1ghz, with the whole list of endpoints
      - open
+   * - X1
+     - The accepted address register of the new decode keeps bits 1 and 0, which
+       nothing reads, so a lint run with every warning on reports them unused.
+     - minor
+     - The register holds address bits 15 to 2 only.
+     - Verilator lint with every warning on (``make lint`` turns unused signals
+       off)
+     - passed
+   * - X2
+     - With the decode gone, the worst path from a cfg_clk register is the write
+       flag through the done-step compare into the enable of the read-data and
+       response registers. A model without wires gives it +114 ps at 1 GHz, which
+       was +15 ps for the old worst path that the layout read at -136.3 ps, so
+       the move alone may not close the crossing.
+     - serious for the grade
+     - None in the RTL until a layout shows the path failing. Registering the
+       done step on cfg_clk is the next change if it does.
+     - slack of fathom_nx_1ghz, crossing slacks of both grades
+     - open
+
+Found sound in the review of the decode change: the same decode of every
+address, the load condition and the write-over-read choice, no stale decode while
+an access is in flight across either reset alone, no unknown reaching an output
+from the registers that have no reset, and one-hot selects for every known
+address. A lockstep simulation of the old and new configuration logic (four
+seeds of 200,000 core cycles, random resets of either domain, every access kind)
+showed no difference at any output.

@@ -47,7 +47,7 @@ module nx_axi_slave (
   logic        accept_read;
   logic        free;
   logic [1:0]  response;
-  logic [15:0] access_address;
+  logic [15:2] access_address;
 
   // ACCEPT
   // The readies rise one cycle after the valids are seen, so they can come
@@ -87,7 +87,7 @@ module nx_axi_slave (
   // ADDRESS DECODE
   // The access is decoded on cfg_clk and loaded with request_address, so every path into the core_clk registers
   // starts at a register and passes only the read mux or the access sequence.
-  assign access_address = accept_write ? axi_awaddr : axi_araddr;
+  assign access_address = accept_write ? axi_awaddr[15:2] : axi_araddr[15:2];
 
   always_ff @(posedge clk) begin
     if (accept_write || accept_read) begin
