@@ -102,6 +102,7 @@ module fathom_nx
   logic                     run;
   logic                     slice_open;
   logic                     iso_enable_fire;
+  logic [SLICES-1:0]        iso_enable_ready;
   logic                     iso_enable_vw;
   logic [SLICES-1:0]        fire_credit;
   logic [SLICES-1:0]        slice_cfg_req;
@@ -290,11 +291,19 @@ module fathom_nx
     );
 
     nx_clamp #(
-      .WIDTH (77)
+      .WIDTH (76)
     ) u_clamp (
       .enable   (iso_enable_fire),
-      .data_in  ({slice_fire_valid[k], slice_fire_partition[k], slice_fire_epoch[k], slice_cfg_ack[k], slice_cfg_rdata[k], slice_idle[k], slice_tok_ready[k], slice_scan_out[k]}),
-      .data_out ({fire_valid[k], fire_partition[k], fire_epoch[k], cfg_ack[k], cfg_rdata[k], idle[k], tok_ready[k], clamped_scan_out[k]})
+      .data_in  ({slice_fire_valid[k], slice_fire_partition[k], slice_fire_epoch[k], slice_cfg_ack[k], slice_cfg_rdata[k], slice_idle[k], slice_scan_out[k]}),
+      .data_out ({fire_valid[k], fire_partition[k], fire_epoch[k], cfg_ack[k], cfg_rdata[k], idle[k], clamped_scan_out[k]})
+    );
+
+    nx_clamp #(
+      .WIDTH (1)
+    ) u_ready_clamp (
+      .enable   (iso_enable_ready[k]),
+      .data_in  (slice_tok_ready[k]),
+      .data_out (tok_ready[k])
     );
 
     nx_vw_output u_vw_output (
@@ -327,28 +336,29 @@ module fathom_nx
 
   // POWER SEQUENCER
   nx_power_seq u_power_seq (
-    .clk             (core_clk),
-    .reset           (core_reset),
-    .pwr_good        (pwr_good),
-    .pwr_req         (pwr_req),
-    .scan_mode       (scan_mode),
-    .power_on        (power_on),
-    .start           (start),
-    .force_off       (force_off),
-    .close_begin     (close_begin),
-    .close_abort     (close_abort),
-    .close_lost      (close_lost),
-    .fifo_empty      (fifo_empty),
-    .slice_idle      (idle),
-    .flush           (flush),
-    .clock_enable    (clock_enable),
-    .slice_reset_n   (slice_reset_n),
-    .run             (run),
-    .slice_open      (slice_open),
-    .iso_enable_fire (iso_enable_fire),
-    .iso_enable_vw   (iso_enable_vw),
-    .state           (power_state),
-    .pwr_good_sync   (pwr_good_sync)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .pwr_good         (pwr_good),
+    .pwr_req          (pwr_req),
+    .scan_mode        (scan_mode),
+    .power_on         (power_on),
+    .start            (start),
+    .force_off        (force_off),
+    .close_begin      (close_begin),
+    .close_abort      (close_abort),
+    .close_lost       (close_lost),
+    .fifo_empty       (fifo_empty),
+    .slice_idle       (idle),
+    .flush            (flush),
+    .clock_enable     (clock_enable),
+    .slice_reset_n    (slice_reset_n),
+    .run              (run),
+    .slice_open       (slice_open),
+    .iso_enable_fire  (iso_enable_fire),
+    .iso_enable_ready (iso_enable_ready),
+    .iso_enable_vw    (iso_enable_vw),
+    .state            (power_state),
+    .pwr_good_sync    (pwr_good_sync)
   );
 
   // FIRE MERGE

@@ -23,6 +23,7 @@ module nx_power_seq (
   output logic       run,
   output logic       slice_open,
   output logic       iso_enable_fire,
+  output logic [3:0] iso_enable_ready,
   output logic       iso_enable_vw,
 
   output logic [2:0] state,
@@ -42,6 +43,7 @@ module nx_power_seq (
 
   logic       pwr_req_register;
   logic       iso_open_fire;
+  logic [3:0] iso_open_ready;   // copies of iso_open_fire, one for each slice's tok_ready clamp
   logic       iso_open_vw;
   logic       good_seen_low;
   logic [7:0] timer;
@@ -75,13 +77,15 @@ module nx_power_seq (
       clock_enable     <= 1'b0;
       slice_reset_n    <= 1'b0;
       iso_open_fire    <= 1'b0;
+      iso_open_ready   <= '0;
       iso_open_vw      <= 1'b0;
       run              <= 1'b0;
     end else if (close_begin) begin
-      state         <= CLOSE;
-      timer         <= '0;
-      iso_open_fire <= 1'b0;
-      run           <= 1'b0;
+      state          <= CLOSE;
+      timer          <= '0;
+      iso_open_fire  <= 1'b0;
+      iso_open_ready <= '0;
+      run            <= 1'b0;
     end else begin
       case (state)
         OFF: begin
@@ -109,9 +113,10 @@ module nx_power_seq (
           if (timer != CLEAR_CYCLES - 1'b1)
             timer <= timer + 1'b1;
           else if (&fifo_empty) begin
-            state         <= ON;
-            iso_open_fire <= 1'b1;
-            iso_open_vw   <= 1'b1;
+            state          <= ON;
+            iso_open_fire  <= 1'b1;
+            iso_open_ready <= '1;
+            iso_open_vw    <= 1'b1;
           end
         end
         ON: begin
@@ -151,9 +156,13 @@ module nx_power_seq (
   // CLAMP AND REQUEST OUTPUTS
   // In scan mode the raw pwr_good opens the clamps, because the sequencer
   // flops take pattern data during shift.
-  assign slice_open      = iso_open_fire;
-  assign iso_enable_fire = scan_mode ? pwr_good : iso_open_fire;
-  assign iso_enable_vw   = scan_mode ? pwr_good : iso_open_vw;
-  assign pwr_req         = pwr_req_register || scan_mode;
+  // The tok_ready clamps sit in the west strip, too far from one register
+  // that also serves about 300 clamps in the east column, so each takes its
+  // own copy of iso_open_fire. Synthesis keeps the copies apart.
+  assign slice_open       = iso_open_fire;
+  assign iso_enable_fire  = scan_mode ? pwr_good : iso_open_fire;
+  assign iso_enable_ready = scan_mode ? {4{pwr_good}} : iso_open_ready;
+  assign iso_enable_vw    = scan_mode ? pwr_good : iso_open_vw;
+  assign pwr_req          = pwr_req_register || scan_mode;
 
 endmodule

@@ -32,13 +32,14 @@ add_pst_state XOFF -pst FATHOM_NX_PST -state {ON OFF ON}
 # ISOLATION
 # The clamps already stand in the top's RTL as AND gates on VDD (nx_clamp), enabled by the always-on
 # registers of the power sequencer. Implementation must keep them and insert no second clamp.
-# The value-write outputs have their own enable, which closes two edges after the others.
+# The value-write outputs have their own enable, which closes two edges after the others. Each slice's tok_ready
+# has its own copy of the fire enable.
 set_isolation ISO_SLICE_FIRE \
   -domain PD_SLICE \
-  -elements {u_slice0/tok_ready u_slice0/fire_valid u_slice0/fire_partition u_slice0/fire_epoch u_slice0/cfg_ack u_slice0/cfg_rdata u_slice0/idle u_slice0/scan_out \
-    u_slice1/tok_ready u_slice1/fire_valid u_slice1/fire_partition u_slice1/fire_epoch u_slice1/cfg_ack u_slice1/cfg_rdata u_slice1/idle u_slice1/scan_out \
-    u_slice2/tok_ready u_slice2/fire_valid u_slice2/fire_partition u_slice2/fire_epoch u_slice2/cfg_ack u_slice2/cfg_rdata u_slice2/idle u_slice2/scan_out \
-    u_slice3/tok_ready u_slice3/fire_valid u_slice3/fire_partition u_slice3/fire_epoch u_slice3/cfg_ack u_slice3/cfg_rdata u_slice3/idle u_slice3/scan_out} \
+  -elements {u_slice0/fire_valid u_slice0/fire_partition u_slice0/fire_epoch u_slice0/cfg_ack u_slice0/cfg_rdata u_slice0/idle u_slice0/scan_out \
+    u_slice1/fire_valid u_slice1/fire_partition u_slice1/fire_epoch u_slice1/cfg_ack u_slice1/cfg_rdata u_slice1/idle u_slice1/scan_out \
+    u_slice2/fire_valid u_slice2/fire_partition u_slice2/fire_epoch u_slice2/cfg_ack u_slice2/cfg_rdata u_slice2/idle u_slice2/scan_out \
+    u_slice3/fire_valid u_slice3/fire_partition u_slice3/fire_epoch u_slice3/cfg_ack u_slice3/cfg_rdata u_slice3/idle u_slice3/scan_out} \
   -clamp_value 0 \
   -isolation_power_net VDD \
   -isolation_ground_net VSS
@@ -48,6 +49,21 @@ set_isolation_control ISO_SLICE_FIRE \
   -isolation_signal iso_enable_fire \
   -isolation_sense low \
   -location parent
+
+foreach index {0 1 2 3} {
+  set_isolation ISO_SLICE${index}_READY \
+    -domain PD_SLICE \
+    -elements u_slice${index}/tok_ready \
+    -clamp_value 0 \
+    -isolation_power_net VDD \
+    -isolation_ground_net VSS
+
+  set_isolation_control ISO_SLICE${index}_READY \
+    -domain PD_SLICE \
+    -isolation_signal iso_enable_ready\[$index\] \
+    -isolation_sense low \
+    -location parent
+}
 
 set_isolation ISO_SLICE_VW \
   -domain PD_SLICE \

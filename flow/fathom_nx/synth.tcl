@@ -23,6 +23,12 @@ yosys hierarchy -check -top fathom_nx
 # The isolation registers keep their own names, because the xoff constraints close the clamps at them.
 yosys setattr -set keep 1 fathom_nx/w:u_power_seq.iso_open_fire fathom_nx/w:u_power_seq.iso_open_vw %u
 
+# Each tok_ready clamp has its own copy of iso_open_fire. Word reduction would cut the copies to one bit and cell
+# merging would join that bit to iso_open_fire, and a keep on the wires stops neither. The copies are mapped bit by
+# bit here, and their flops and iso_open_fire's are kept.
+yosys simplemap fathom_nx/w:u_power_seq.iso_open_ready %ci1
+yosys setattr -set keep 1 fathom_nx/w:u_power_seq.iso_open_fire fathom_nx/w:u_power_seq.iso_open_ready %u %ci1 fathom_nx/w:* %d
+
 # GENERIC SYNTHESIS
 yosys synth -top fathom_nx -flatten -noabc
 yosys opt -purge
@@ -61,7 +67,7 @@ yosys splitnets
 yosys opt_clean -purge
 yosys insbuf -buf BUFx2_ASAP7_75t_$logic_vt A Y
 yosys check -assert -mapped
-yosys select -assert-count 2 fathom_nx/u_power_seq.iso_open_fire_reg fathom_nx/u_power_seq.iso_open_vw_reg %u
+yosys select -assert-count 6 fathom_nx/u_power_seq.iso_open_fire_reg fathom_nx/u_power_seq.iso_open_ready*_reg fathom_nx/u_power_seq.iso_open_vw_reg %u %u
 
 # REPORTS
 set stat_args {}
