@@ -3,7 +3,7 @@
 
 FORMAL_DIR := build/formal
 FORMAL_SECONDS := 300
-FORMAL_PROOFS := head_full request_decode
+FORMAL_PROOFS := head_full request_decode iso_copies
 
 .PHONY: formal formal-tools formal-selftest
 
@@ -26,7 +26,7 @@ $(FORMAL_DIR)/%.pass: tests/formal/%.sby tests/formal/%_check.sv $(wildcard rtl/
 # SELF-TESTS
 # Each proof reads a copy of one RTL file with a fault put in by a sed script and must find a counterexample to its
 # assertion. An error or time-out does not count.
-formal-selftest: formal-tools formal-selftest-head_full formal-selftest-request_decode
+formal-selftest: formal-tools formal-selftest-head_full formal-selftest-request_decode formal-selftest-iso_copies
 
 # The head's next engine taken from result[0] after a pop, which is the entry that leaves.
 formal-selftest-head_full: SELFTEST_RTL := nx_dispatch_lookup.sv
@@ -35,6 +35,10 @@ formal-selftest-head_full: SELFTEST_SED := tests/cases/formal_stale_head.sed
 # A read decoded from the write address.
 formal-selftest-request_decode: SELFTEST_RTL := nx_axi_slave.sv
 formal-selftest-request_decode: SELFTEST_SED := tests/cases/formal_read_decode.sed
+
+# The last tok_ready copy left open when the clamps close.
+formal-selftest-iso_copies: SELFTEST_RTL := nx_power_seq.sv
+formal-selftest-iso_copies: SELFTEST_SED := tests/cases/formal_ready_copy_open.sed
 
 formal-selftest-%: formal-tools
 	@mkdir -p $(FORMAL_DIR)/selftest_$*
