@@ -146,9 +146,11 @@ their SRAMs are on VDD_X, which is switched off-chip, so the block has no power
 switch.
 
 * Isolation is ordinary AND logic in the RTL, on VDD, with clamp value 0. The
-  UPF describes it with its two enables, so no isolation cell is inserted. The
-  value writes (vw_valid and vw_data) are clamped by iso_enable_vw, and every
-  other slice output by iso_enable_fire.
+  UPF describes it with its enables, so no isolation cell is inserted. The
+  value writes (vw_valid and vw_data) are clamped by iso_enable_vw, each slice's
+  tok_ready by its own bit of iso_enable_ready, and every other slice output by
+  iso_enable_fire. The bits of iso_enable_ready equal iso_enable_fire in every
+  cycle after reset.
 * No level shifter is needed, because both rails are 0.7 V.
 * Nothing is retained. Slice state is lost at every power-down.
 * Signals from the top into the slices are held at their inactive values while
@@ -371,10 +373,11 @@ Notes for integration
   the repository. They read only from the repository's root with that library
   installed, which is why the chip reads the plain files.
 * The abstracts carry no antenna figures. The kit has no antenna rules.
-* The UPF names the RTL nets iso_enable_fire and iso_enable_vw as the isolation
-  signals. Synthesis does not keep these names. In the netlist each clamp's
-  enable comes from u_power_seq.iso_open_fire_reg or u_power_seq.iso_open_vw_reg
-  through the scan_mode select.
+* The UPF names the RTL nets iso_enable_fire, iso_enable_ready[0] to [3] and
+  iso_enable_vw as the isolation signals. Synthesis does not keep these names.
+  In the netlist each clamp's enable comes from u_power_seq.iso_open_fire_reg,
+  u_power_seq.iso_open_ready[k]_reg or u_power_seq.iso_open_vw_reg through the
+  scan_mode select.
 
 Manifest
 --------

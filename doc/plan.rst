@@ -212,7 +212,7 @@ Clamps
 ------
 
 Every slice output passes an AND gate on VDD before it reaches top logic or a
-pin. Two always-on registers of the power sequencer drive the enables.
+pin. Always-on registers of the power sequencer drive the enables.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +222,25 @@ pin. Two always-on registers of the power sequencer drive the enables.
      - Gates
    * - ``iso_open_fire``
      - fire_valid, fire_partition, fire_epoch, cfg_ack, cfg_rdata, idle,
-       tok_ready, scan_out
+       scan_out
+   * - ``iso_open_ready[k]``
+     - tok_ready of slice k
    * - ``iso_open_vw``
      - vw_valid, vw_data
 
 ``iso_open_vw`` opens with ``iso_open_fire`` and closes two edges after it. A
 fire leaves the slice two edges before its token's value write, so a fire that
 passed its clamp always has its value write pass too. With ``scan_mode`` high the
-effective enable of both is the raw ``pwr_good`` pin instead of the registers.
+effective enable of every clamp is the raw ``pwr_good`` pin instead of the
+registers.
+
 The ``tok_ready`` clamps sit in the west strip, all others beside their slice in
-the east column.
+the east column. One register serving both sides could not reach the four
+``tok_ready`` clamps within the output budget at 1 GHz, so ``iso_open_ready``
+holds a copy of ``iso_open_fire`` for each of them. The copies have the same
+reset and the same updates, so they equal ``iso_open_fire`` in every cycle after
+reset, which a proof (``make formal``) shows. Synthesis keeps them as separate
+flops.
 
 Fire merge and dispatch table
 -----------------------------
