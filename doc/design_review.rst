@@ -13,7 +13,9 @@ is reviewed the same way. The plan of the 1 GHz grade was reviewed before its
 work began (G1 to G4), and the first RTL change for it, the registered queue-full
 bit of the head lookup result, was reviewed from the requirements and a
 description of the change (H1 and H2). The second, the decode of the
-configuration address on the cfg_clk side, was reviewed the same way (X1 and X2).
+configuration address on the cfg_clk side, was reviewed the same way (X1 and X2),
+and so was the third, the copies of the fire-side isolation register for the
+tok_ready clamps (Y1 to Y4).
 
 Found sound in the first review: the formats and the value-write parity, the
 value write at edge 8, the one-deep bypass, the dispatch latency, the merge and
@@ -263,3 +265,52 @@ from the registers that have no reset, and one-hot selects for every known
 address. A lockstep simulation of the old and new configuration logic (four
 seeds of 200,000 core cycles, random resets of either domain, every access kind)
 showed no difference at any output.
+   * - Y1
+     - Nothing in the change places the copies or clocks them. Left to the
+       placer, the copies joined the sequencer in the east column and the ready
+       clamps followed them, 140 um from their pins, and tok3_ready read
+       -126.7 ps after the tree.
+     - serious
+     - Each copy stays beside the sequencer and the placement script stands each
+       ready clamp in the west strip level with its pin, so one wire with one
+       load crosses the die. A copy placed in the strip instead drew a register
+       leaf across the slices and spread the tree's arrivals by 150 ps.
+     - output_setup in the slack of fathom_nx_1ghz
+     - open
+   * - Y2
+     - After a scan test with no core reset, a pattern can leave a copy open
+       while iso_open_fire is closed. tok1_ready then stays open while slice 1's
+       fire side is clamped, and the sequencer waits in DRAIN for an idle that
+       never comes, so port 1 takes tokens whose fires are lost.
+     - minor
+     - Each copy loads the next value of iso_open_fire in every cycle, so it
+       follows iso_open_fire after one edge from any state.
+     - ``make formal`` (iso_copies, from any start state, no reset assumed) and
+       its self-test
+     - passed
+   * - Y3
+     - Synthesis folds each ready clamp's enable mux and AND into one complex
+       gate, so the net that the power intent names as the isolation signal no
+       longer exists in the netlist.
+     - minor
+     - Synthesis keeps the iso_enable_ready nets.
+     - the plain netlist holds iso_enable_ready[0] to [3]
+     - passed
+   * - Y4
+     - The miss exists only at 1 GHz. At 850 MHz the ready path keeps about
+       150 ps of its 671 ps budget, and the change costs four flops, four muxes
+       and four isolation strategies.
+     - minor
+     - None. The 1 GHz grade is a target with its own locked limits and
+       configuration, and one RTL serves both grades.
+     - slack of fathom_nx and fathom_nx_1ghz
+     - open
+
+Found sound in the review of the isolation copies: a proof that old and new
+sequencers agree at every output three cycles after the first reset with every
+input free, the clamps closing on the third edge after pwr_good falls, on the
+next edge at a forced power-down or core reset, the split of the 77-bit clamp
+into 76 and 1 bits, closed clamps giving 0 for an unknown slice input, the
+synthesis keep and the xoff case analysis matching the copies, every slice
+output in exactly one isolation strategy, and scan mode opening the clamps only
+from pwr_good.

@@ -237,10 +237,14 @@ registers.
 The ``tok_ready`` clamps sit in the west strip, all others beside their slice in
 the east column. One register serving both sides could not reach the four
 ``tok_ready`` clamps within the output budget at 1 GHz, so ``iso_open_ready``
-holds a copy of ``iso_open_fire`` for each of them. The copies have the same
-reset and the same updates, so they equal ``iso_open_fire`` in every cycle after
-reset, which a proof (``make formal``) shows. Synthesis keeps them as separate
-flops.
+holds a copy of ``iso_open_fire`` for each of them. Each copy stays beside the
+sequencer and drives one clamp, which stands in the west strip level with its
+pin, so one wire with one load crosses the die. Each copy loads the next value of
+``iso_open_fire`` in every cycle, so it equals ``iso_open_fire`` from the second
+cycle on, from any start state and after a scan pattern too. A proof
+(``make formal``) shows this. Synthesis keeps the copies as separate flops and
+keeps each ready clamp's enable as a net of its own, which the power intent
+names.
 
 Fire merge and dispatch table
 -----------------------------
@@ -785,7 +789,8 @@ the estimated width). The fired-partition buffer and the east pins take the
 eastern part.
 
 The west strip holds the token input buffers and the tok_ready clamps on VDD,
-4 x 170 = 680 small cells, and is about 8 um wide. Its rows get taps like any
+4 x 170 = 680 small cells, and is about 8 um wide. The placement script stands
+each ``tok_ready`` clamp level with its pin. Its rows get taps like any
 other rows.
 
 Channels between slices are plain routing channels of about 8 um and never more

@@ -36,7 +36,7 @@ formal-selftest-head_full: SELFTEST_SED := tests/cases/formal_stale_head.sed
 formal-selftest-request_decode: SELFTEST_RTL := nx_axi_slave.sv
 formal-selftest-request_decode: SELFTEST_SED := tests/cases/formal_read_decode.sed
 
-# The last tok_ready copy left open when the clamps close.
+# The last tok_ready copy loaded from iso_open_fire itself, one edge late.
 formal-selftest-iso_copies: SELFTEST_RTL := nx_power_seq.sv
 formal-selftest-iso_copies: SELFTEST_SED := tests/cases/formal_ready_copy_open.sed
 

@@ -44,6 +44,7 @@ module nx_power_seq (
   logic       pwr_req_register;
   logic       iso_open_fire;
   logic [3:0] iso_open_ready;   // copies of iso_open_fire, one for each slice's tok_ready clamp
+  logic       iso_open_fire_next;
   logic       iso_open_vw;
   logic       good_seen_low;
   logic [7:0] timer;
@@ -77,15 +78,13 @@ module nx_power_seq (
       clock_enable     <= 1'b0;
       slice_reset_n    <= 1'b0;
       iso_open_fire    <= 1'b0;
-      iso_open_ready   <= '0;
       iso_open_vw      <= 1'b0;
       run              <= 1'b0;
     end else if (close_begin) begin
-      state          <= CLOSE;
-      timer          <= '0;
-      iso_open_fire  <= 1'b0;
-      iso_open_ready <= '0;
-      run            <= 1'b0;
+      state         <= CLOSE;
+      timer         <= '0;
+      iso_open_fire <= 1'b0;
+      run           <= 1'b0;
     end else begin
       case (state)
         OFF: begin
@@ -113,10 +112,9 @@ module nx_power_seq (
           if (timer != CLEAR_CYCLES - 1'b1)
             timer <= timer + 1'b1;
           else if (&fifo_empty) begin
-            state          <= ON;
-            iso_open_fire  <= 1'b1;
-            iso_open_ready <= '1;
-            iso_open_vw    <= 1'b1;
+            state         <= ON;
+            iso_open_fire <= 1'b1;
+            iso_open_vw   <= 1'b1;
           end
         end
         ON: begin
@@ -142,6 +140,15 @@ module nx_power_seq (
         end
       endcase
     end
+  end
+
+  // READY CLAMP COPIES
+  // Each copy loads iso_open_fire's next value in every cycle, so a copy that
+  // a scan pattern left apart from iso_open_fire follows it after one edge.
+  assign iso_open_fire_next = !reset && !close_begin && (iso_open_fire || (state == CLEAR && timer == CLEAR_CYCLES - 1'b1 && &fifo_empty));
+
+  always_ff @(posedge clk) begin
+    iso_open_ready <= {4{iso_open_fire_next}};
   end
 
   // Power-up waits for pwr_good to be seen low after pwr_req falls, so a

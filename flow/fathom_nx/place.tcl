@@ -27,6 +27,39 @@ foreach index {0 1 2 3} {
   }
 }
 
+# TOKEN READY CLAMPS
+# Each tok_ready clamp stands in the west strip level with its pin. Its enable comes from its own copy of the
+# fire-side isolation register beside the sequencer, so one wire with one load crosses the die. Left to the placer,
+# the clamp was drawn toward the register and stood 140 um from its pin; a copy placed in the strip instead drew a
+# register leaf across the slices and spread the tree's arrivals by 150 ps.
+set slice_west [[[$block findInst u_slice0] getBBox] xMin]
+foreach index {0 1 2 3} {
+  set output_buffer [[[[$block findBTerm tok${index}_ready] getNet] getFirstOutput] getInst]
+  set clamp [[[[$output_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set inputs [lmap iterm [$clamp getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+  set enable [lsearch -exact -inline $inputs "iso_enable_ready\\\[$index\\\]"]
+  if {$enable eq ""} {
+    error "place: the driver of tok${index}_ready, [$clamp getName], is not its clamp"
+  }
+  set pin [[$block findInst u_slice$index] findITerm tok_ready]
+  set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set x [expr {([$core xMin] + $slice_west - [[$clamp getMaster] getWidth]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x >= [$row_box xMax]} continue
+    set site [[$row getSite] getWidth]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+    $clamp setOrient [$row getOrient]
+    $clamp setLocation $x [$row_box yMin]
+    $clamp setPlacementStatus FIRM
+    puts "place: tok${index}_ready clamp [$clamp getName] at [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]"
+    break
+  }
+  if {[$clamp getPlacementStatus] ne "FIRM"} {
+    error "place: no row in the west strip beside slice $index"
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -timing_driven -skip_io
 

@@ -40,14 +40,11 @@ module iso_copies_check (
     .pwr_good_sync    ()
   );
 
-  // RESET FIRST
+  // ANY START STATE
+  // No reset is assumed, so the copies also agree after a scan pattern has
+  // left the sequencer in an arbitrary state.
   always_ff @(posedge clk) begin
     first_cycle <= 1'b0;
-  end
-
-  always_comb begin
-    if (first_cycle)
-      assume (reset);
   end
 
   // COPIES OF THE FIRE ISOLATION REGISTER
