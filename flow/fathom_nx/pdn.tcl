@@ -77,10 +77,16 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The SRAMs' supply pins run on M4 across the macro. M5 straps at 2.5 times the top grid's density tie every pin
 # several times, and the top grid's M6 takes them to M7. At twice this density the global router was still working
 # off overflow after 57 extra iterations, where this one needs 16.
+# Over the SRAMs M7 runs at twice the top grid's density. At the top grid's 10.8 um pitch the SRAMs' current
+# crossed up to 5 um of thin M6 to reach M7, which made a fifth of the column's drop at 1 GHz. The top grid's M7 is
+# cut over the SRAMs, so each stack gains one strap pair and the rest of the column keeps its tracks.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.4 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
