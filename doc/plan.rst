@@ -889,6 +889,10 @@ height as VDD_X and VSS (2.0 um on a 6.0 um pitch), so they cross the channels
 and join the four slices into one VDD_X net. M8 stays at 2.0 um on an 8 um pitch,
 and each channel carries one M8 VDD strap for the west strip.
 
+In the column the top's M7 straps (0.544 um) stand on a 10.8 um pitch, and over
+the four SRAMs on a 5.4 um pitch, so that an SRAM's M4 pins reach M7 over no more
+than 2.7 um of M6. The denser M7 takes 1% of the top's M7 routing capacity.
+
 IR budget
 ---------
 

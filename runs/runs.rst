@@ -459,3 +459,13 @@ is named in the last column.
      - n/a
      - 1,420 um2
      - grade_1ghz_place
+   * - fathom_nx
+     - M7 over the column SRAMs at 5.4 um (drop VDD 1.65%, VSS 1.75% at 1 GHz)
+     - final, sign-off at 1 GHz (ir, grid, routing, drc, lvs, timing)
+     - -113.8
+     - -309
+     - +9.9
+     - 0 after 9 extra iterations
+     - 0
+     - n/a
+     - top_grid_1ghz
