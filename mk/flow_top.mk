@@ -107,10 +107,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.inputs
 	$(OPENROAD) $(TOP_FLOW)/detail_route.tcl > $(TOP_BUILD)/5_2_route.log 2>&1
 
 # The ECO stage runs on every build. It repairs what the routed parasitics show and leaves a clean database as it is.
+# A second round repairs from the parasitics of the first round's routes, because rerouting the changed nets cost
+# up to 55 ps that the first round could not see.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.inputs
 	INPUT_DB=$(TOP_BUILD)/5_2_route.odb OUTPUT_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	  $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/5_2_extract.log 2>&1
-	$(OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
+	ECO_INPUT=$(TOP_BUILD)/5_2_route ECO_OUTPUT=$(TOP_BUILD)/5_3_eco_1 \
+	  $(OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/5_3_eco_1.log 2>&1
+	@grep '^eco:' $(TOP_BUILD)/5_3_eco_1.log
+	INPUT_DB=$(TOP_BUILD)/5_3_eco_1.odb OUTPUT_SPEF=$(TOP_BUILD)/5_3_eco_1.spef \
+	  $(OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/5_3_extract.log 2>&1
+	ECO_INPUT=$(TOP_BUILD)/5_3_eco_1 ECO_OUTPUT=$(TOP_BUILD)/5_3_eco \
+	  $(OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/5_3_eco.log 2>&1
 	@grep '^eco:' $(TOP_BUILD)/5_3_eco.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb

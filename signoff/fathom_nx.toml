@@ -42,6 +42,7 @@ name = "nx_slice"
 lef = "build/fathom_nx/views/nx_slice.lef"
 gds = "build/nx_slice/6_final.gds"
 lib = { slow = "build/fathom_nx/views/nx_slice_slow.lib", fast = "build/fathom_nx/views/nx_slice_fast.lib", typical = "build/fathom_nx/views/nx_slice_typical.lib" }
+report = "build/signoff/nx_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

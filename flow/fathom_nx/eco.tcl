@@ -1,6 +1,8 @@
 source flow/fathom_nx/setup.tcl
 
-read_db $build/5_2_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $input.odb
 set_routing_layers -signal M2-M7 -clock M2-M7
 apply_dont_use
 set_parasitic_rc
@@ -10,12 +12,12 @@ set_parasitic_rc
 # patches from the database that this stage edits.
 set ::clock_tree_built 1
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $input.spef
 }
 read_sdc flow/fathom_nx/flow.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $input.spef
 }
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -63,13 +65,13 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_violat
 
   # The router can stop with DRT-1231 (a pin without an access point) on a net that kept its wires, once cells
   # around it have moved. Every signal net then loses its wires and is routed again on the same guides.
-  if {[catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1}]} {
+  if {[catch {detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1}]} {
     puts "eco: detailed route stopped, every signal net routed again"
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
 
-write_db $build/5_3_eco.odb
+write_db $output.odb
