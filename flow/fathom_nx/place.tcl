@@ -96,6 +96,85 @@ foreach index {0 1 2 3} {
     $buffer setPlacementStatus PLACED
   }
 }
+
+# FIRE CLAMP ENABLE
+# The fire-side clamp enable reaches about 300 clamps beside the four slices, each slice's scan_out clamp among
+# them. Left to synthesis and repair, its buffer tree ran south and back north, and the enable reached slice 0's
+# scan_out clamp 290 ps after its register. The synthesized buffers are taken out, the scan-mode mux drives
+# iso_enable_fire alone, and each slice gets a buffer of its own in the column at mid-height. That buffer takes
+# the clamps within the slice's height and half of each channel beside it, and repair builds the rest of each
+# branch.
+proc is_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+set enable_net [$block findNet iso_enable_fire]
+if {$enable_net eq "NULL"} {
+  error "place: no net iso_enable_fire"
+}
+set root_net $enable_net
+while {[is_buffer [[$root_net getFirstOutput] getInst]]} {
+  set root_net [[[[$root_net getFirstOutput] getInst] findITerm A] getNet]
+}
+set mux [[$root_net getFirstOutput] getInst]
+set tree_buffers {}
+set tree_nets [list $root_net]
+set enable_loads {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend tree_buffers $inst
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_loads $iterm
+    }
+  }
+}
+foreach inst $tree_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $tree_nets {
+  if {$net ne $enable_net} {
+    foreach iterm [$net getITerms] { $iterm disconnect }
+    odb::dbNet_destroy $net
+  }
+}
+[$mux findITerm Y] connect $enable_net
+set bands {}
+foreach index {0 1 2 3} {
+  set box [[$block findInst u_slice$index] getBBox]
+  lappend bands [list $index [$box yMin] [$box yMax] [$box xMax]]
+}
+set enable_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach band $bands {
+  lassign $band index bottom top east
+  set buffer [odb::dbInst_create $block $enable_master clamp_enable_buffer$index]
+  set branch [odb::dbNet_create $block clamp_enable_slice$index]
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm Y] connect $branch
+  set y [expr {round(floor(($bottom + $top) / 2.0 / $dbu / $row_height) * $row_height * $dbu)}]
+  $buffer setLocation [expr {$east + round(4.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  dict set enable_branch $index $branch
+}
+foreach iterm $enable_loads {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 1e12
+  foreach band $bands {
+    lassign $band index bottom top east
+    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL"} { $iterm disconnect }
+  $iterm connect [dict get $enable_branch $nearest]
+}
+puts "place: [llength $enable_loads] clamp enable loads on four slice buffers, [llength $tree_buffers] buffers removed"
 estimate_parasitics -placement
 
 # REPAIR

@@ -29,8 +29,9 @@ yosys setattr -set keep 1 fathom_nx/w:u_power_seq.iso_open_fire fathom_nx/w:u_po
 yosys simplemap fathom_nx/w:u_power_seq.iso_open_ready %ci1
 yosys setattr -set keep 1 fathom_nx/w:u_power_seq.iso_open_fire fathom_nx/w:u_power_seq.iso_open_ready %u %ci1 fathom_nx/w:* %d
 
-# The power intent names each ready clamp's enable, which would otherwise vanish into one complex gate with its clamp.
-yosys setattr -set keep 1 fathom_nx/w:iso_enable_ready
+# The power intent names each clamp enable, which would otherwise vanish into complex gates with the clamps. The
+# placement script also divides the fire clamps' enable among the slices.
+yosys setattr -set keep 1 fathom_nx/w:iso_enable_ready fathom_nx/w:iso_enable_fire %u
 
 # GENERIC SYNTHESIS
 yosys synth -top fathom_nx -flatten -noabc
