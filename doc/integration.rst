@@ -11,9 +11,11 @@ Registers*. These notes cover what the chip must provide around the block.
 Clocks
 ======
 
-* core_clk runs at 850 MHz (1.176 ns). Token sources, net-memory writes, engines
-  and credit returns all run on it.
-* cfg_clk runs at 425 MHz and must be core_clk divided by two outside the block,
+* core_clk runs at 850 MHz (1.176 ns), or at 1 GHz (1.000 ns) in the faster
+  grade. Token sources, net-memory writes, engines and credit returns all run on
+  it.
+* cfg_clk runs at half the core_clk rate (425 MHz, or 500 MHz in the faster
+  grade) and must be core_clk divided by two outside the block,
   with its rising edges aligned with every other core_clk rising edge. The AXI4-Lite
   master runs on cfg_clk.
 * The block times the paths between the two clocks at one core period and has no
@@ -23,28 +25,31 @@ Clocks
   35 ps setup and 8 ps hold uncertainty.
 * Both clock pins are on the north edge above the east column.
 
-With the 40 ps offset the signed-off layout gives these worst slacks on the
-crossing paths (sign-off parasitics of the final top, func mode):
+With the 40 ps offset the layout that serves both grades gives these worst slacks
+on the crossing paths (sign-off parasitics of commit d06e278, func mode):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Crossing
-     - Setup, SS
+     - Setup, SS, 850 MHz
+     - Setup, SS, 1 GHz
      - Hold, FF
-   * - cfg_clk to core_clk (456 endpoints)
-     - +63.5 ps
-     - +9.9 ps
-   * - core_clk to cfg_clk (39 endpoints)
-     - +492.6 ps
-     - +22.4 ps
+   * - cfg_clk to core_clk (request registers to core_clk registers)
+     - +208.4 ps
+     - +32.4 ps
+     - +18.5 ps
+   * - core_clk to cfg_clk (read data and responses to the AXI registers)
+     - +604.6 ps
+     - +428.6 ps
+     - +10.0 ps
 
-The worst setup path of the first crossing runs from the high-half select of the
-configuration registers (cfg_clk) through the 64-bit read mux into the core_clk
-read-data register, through a chain of wire buffers on the select. The layout of
-release 1.0 gave this crossing +198.1 ps. The slacks above are the ones that the
-offset leaves in release 1.0.1.
+The worst setup path of the first crossing runs from a slice select register on
+the cfg_clk side through the slice read-data mux into the core_clk read-data
+register. Since the address is decoded on the cfg_clk side, no decode lies on it.
+The 40 ps contract holds for both grades, and the layout tolerates 50 ps, set by
+the hold side of the core_clk to cfg_clk crossing.
 
 Resets
 ======

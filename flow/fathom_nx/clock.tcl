@@ -232,6 +232,32 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# VALUE-WRITE BAND LEAVES
+# The value-write registers stand in a band at the east edge that the detailed placer keeps every other cell out
+# of, so the builder's leaf buffers for them were legalized west of the band, across the SRAM stacks beside slices
+# 1 and 2, and one such leaf's route over the stacks reached 98 ps of slew at TT. The sinks of each leaf that lie
+# in a band get a buffer of their own inside that band, a copy of the leaf on the same branch, so the level count
+# stays as it was. A leaf left without sinks is removed.
+set band_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_leaf_|clk_split_)} [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach index {0 1 2 3} {
+    set group [$block findGroup vw_group_$index]
+    set band_sinks [lmap iterm $sinks {expr {[[$iterm getInst] getGroup] eq $group ? $iterm : [continue]}}]
+    if {![llength $band_sinks]} continue
+    set name clk_band_[incr band_count]
+    add_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] {*}[centre $band_sinks] $band_sinks
+    $group addInst [$block findInst $name]
+    puts "clock: [llength $band_sinks] of [llength $sinks] sinks of [$inst getName] on $name in value-write band $index"
+  }
+  if {![llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 # SLICE INSERTION DELAY
 # The slice's registers must share the top registers' mean arrival, so each slice pin is reached earlier by the
 # slice's own insertion delay, taken as the middle of the shortest and longest clock tree paths in its Liberty. A
