@@ -147,3 +147,22 @@ in the column at the slice's mid-height, which takes the clamps within the slice
 
 In both builds the first and second rounds stopped on the same pin (``u_ready_queues.queue_ge2[14]_reg/SE``) and
 fell back to routing every signal net again, which costs about 5 minutes of detailed routing a round.
+
+Top: clocks after the ECO
+-------------------------
+
+Sign-off of that layout (d06e278) passed every timing item at both grades, and the drop at 1 GHz (1.65% on VDD,
+1.75% on VSS). It failed two clock items, and the 1 GHz flat timing failed with them:
+
+.. code-block:: text
+
+    fail slew/func/TT: 98.156 ps (at most 60), vw2_data[0]_reg/CLK; 12 of 1624 pins over
+    FAIL  func/slow setup WNS, TNS                       -16.8 ps, -31.2 ps
+    FAIL  func/slow core_clk arrival, u_slice2 - top     +51.3 ps (424.1 over 2608 registers)
+
+The leaf buffer of the value-write registers beside slice 2 stood at x = 145.7 um, west of their band at
+x = 157 um, because the detailed placer keeps every cell but the band's registers out of the band, and its net
+ran over the SRAM stacks. The clock script now gives the band sinks of each leaf a copy of the leaf inside the band,
+on the same branch. The slices' clock pins read 209 to 221 ps after the tree and 219 to 253 ps at sign-off, slice 2
+by 32 ps later: the ECO's fallback after DRT-1231 had routed the clock nets again with every other net. It now keeps
+the wires of the clock network.

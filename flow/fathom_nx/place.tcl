@@ -9,6 +9,7 @@ set_parasitic_rc
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # VALUE-WRITE REGISTERS
 # Each slice's value-write registers stand at the east edge beside that slice, next to their pins, so no value bit
@@ -62,6 +63,43 @@ foreach index {0 1 2 3} {
 
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -timing_driven -skip_io
+
+# SCAN MODE INPUT
+# buffer_ports leaves out inputs under case analysis. scan_mode's pin on the south edge then drove a 170 um net to
+# the sequencer at the north end itself, and its far end read 346 ps of slew against 320 at sign-off. It gets an
+# input buffer beside its pin like every other input, placed after global placement, and repair sees the net
+# behind it.
+set port [$block findBTerm scan_mode]
+set port_net [$port getNet]
+lassign [$port getFirstPinLocation] found pin_x pin_y
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] input_scan_mode]
+set inner [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $inner
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $inner
+set nearest ""
+set best 1e12
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {$pin_x < [$row_box xMin] || $pin_x >= [$row_box xMax]} continue
+  set distance [expr {abs([$row_box yMin] - $pin_y)}]
+  if {$distance < $best} {
+    set best $distance
+    set nearest $row
+  }
+}
+if {$nearest eq ""} {
+  error "place: no row beside the scan_mode pin"
+}
+set row_box [$nearest getBBox]
+set site [[$nearest getSite] getWidth]
+$buffer setOrient [$nearest getOrient]
+$buffer setLocation [expr {[$row_box xMin] + (($pin_x - [$row_box xMin]) / $site) * $site}] [$row_box yMin]
+$buffer setPlacementStatus PLACED
+puts "place: scan_mode buffered beside its pin at [expr {[lindex [$buffer getLocation] 0] / double($dbu)}]"
 
 # SLICE SCAN ENABLE AND RESET
 # Each slice's scan_en pin lies mid-width on its south edge. On one net, the global router's first tree ran a
