@@ -25,7 +25,8 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # REPAIR
-# Only cells that the repair adds or changes move. Their nets lose their wires and are routed again. Setup is
+# Only cells that the repair adds or changes move. Their nets lose their wires and are routed again. Slew and
+# capacitance keep a fifth of their limit, because the reroute took a net from 288 ps to 320.3 ps of slew. Setup is
 # repaired to a margin of 30 ps, because the reroute of the changed nets costs what the repair cannot see (15 ps
 # on the dispatch table's enable in one run, with 10 ps kept). Hold is repaired to 10 ps.
 set setup_margin 30
@@ -39,7 +40,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_violat
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
