@@ -26,7 +26,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 
 # REPAIR
 # Only cells that the repair adds or changes move. Their nets lose their wires and are routed again. Slew and
-# capacitance keep a fifth of their limit, because the reroute took a net from 288 ps to 320.3 ps of slew. Setup is
+# capacitance keep a fifth of their limit, because the reroute took one net past the limit (320.3 ps). Setup is
 # repaired to a margin of 30 ps, because the reroute of the changed nets costs what the repair cannot see (15 ps
 # on the dispatch table's enable in one run, with 10 ps kept). Hold is repaired to 10 ps.
 set setup_margin 30
