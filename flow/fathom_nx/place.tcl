@@ -67,12 +67,13 @@ global_placement -density 0.60 -timing_driven -skip_io
 # SCAN MODE INPUT
 # buffer_ports leaves out inputs under case analysis. scan_mode's pin on the south edge then drove a 170 um net to
 # the sequencer at the north end itself, and its far end read 346 ps of slew against 320 at sign-off. It gets an
-# input buffer beside its pin like every other input, placed after global placement, and repair sees the net
-# behind it.
+# input buffer beside its pin like every other input, placed after global placement. The net behind it is
+# constant under case analysis, so repair never sees its slew: a BUFx2 there left 367 ps at the far end (4 kohm and
+# 36 fF of wire), and the buffer is the strongest of the library.
 set port [$block findBTerm scan_mode]
 set port_net [$port getNet]
 lassign [$port getFirstPinLocation] found pin_x pin_y
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] input_scan_mode]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] input_scan_mode]
 set inner [odb::dbNet_create $block scan_mode_buffered]
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
