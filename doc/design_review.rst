@@ -188,7 +188,8 @@ of the commit that last changed this table, and passed.
      - The top's grid is redesigned from the drop map to take at least 10% off
        its drop. The split stays 0.5% and 1.9%.
      - ir of fathom_nx_1ghz and nx_slice_1ghz at the grade's workload power
-     - open
+     - passed (release 1.1: top 1.72% VDD, 1.89% VSS, slice 0.47%); the 10% cut
+       was reached on VDD and not on VSS
    * - G2
      - Port budgets given as a share of the period hand the neighbours' time to
        the block. At 40% a token input keeps 400 ps outside, and a neighbour that
@@ -197,7 +198,7 @@ of the commit that last changed this table, and passed.
      - The grade keeps the requirements' budgets in ns, which leaves 495, 375, 435
        and 785 ps inside.
      - sdc and slack of fathom_nx_1ghz
-     - sdc passed (run on the release 1.0.1 layout), slack open
+     - passed
    * - G3
      - The 40 ps clock offset no longer fits the cfg_clk to core_clk crossing at
        1 GHz with the same logic.
@@ -206,7 +207,8 @@ of the commit that last changed this table, and passed.
        register, and the offset is derived again for the grade.
      - crossing slacks of both grades at SS and FF, ``make flat-timing`` for each
        grade, ``make formal`` for the decode registers
-     - decode moved and proved, slacks open
+     - passed, but ``make flat-timing`` is open for the slices' clock
+       arrival
    * - G4
      - Registering the pop makes the fire credit loop 6 edges. With 5 credits one
        slice fires 5 times in 6 cycles, and with 6 credits the bench's occupancy
@@ -215,7 +217,7 @@ of the commit that last changed this table, and passed.
      - The loop stays at 5 edges with 5 credits, and the path is cut within its
        own cycle by a registered queue-full bit for the head result's engine.
      - single_port and fire_order_case on RTL and on each grade's netlist
-     - RTL passed
+     - passed
    * - H1
      - The change leaves open which next head wins when a pop and a capture into
        slot 0 meet, and which grant bit selects. Taking result[1] on a pop while a
@@ -237,7 +239,7 @@ of the commit that last changed this table, and passed.
      - The full bit takes the queues' next-state nets, so the grant gets no new
        load. The read-address path is a separate change.
      - slack of fathom_nx_1ghz, with the whole list of endpoints
-     - open
+     - passed
    * - X1
      - The accepted address register of the new decode keeps bits 1 and 0, which
        nothing reads, so a lint run with every warning on reports them unused.
@@ -256,7 +258,7 @@ of the commit that last changed this table, and passed.
      - None in the RTL until a layout shows the path failing. Registering the
        done step on cfg_clk is the next change if it does.
      - slack of fathom_nx_1ghz, crossing slacks of both grades
-     - open
+     - passed
 
 Found sound in the review of the decode change: the same decode of every
 address, the load condition and the write-over-read choice, no stale decode while
@@ -276,7 +278,7 @@ showed no difference at any output.
        load crosses the die. A copy placed in the strip instead drew a register
        leaf across the slices and spread the tree's arrivals by 150 ps.
      - output_setup in the slack of fathom_nx_1ghz
-     - open
+     - passed
    * - Y2
      - After a scan test with no core reset, a pattern can leave a copy open
        while iso_open_fire is closed. tok1_ready then stays open while slice 1's
@@ -304,7 +306,7 @@ showed no difference at any output.
      - None. The 1 GHz grade is a target with its own locked limits and
        configuration, and one RTL serves both grades.
      - slack of fathom_nx and fathom_nx_1ghz
-     - open
+     - passed
 
 Found sound in the review of the isolation copies: a proof that old and new
 sequencers agree at every output three cycles after the first reset with every

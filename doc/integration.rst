@@ -26,7 +26,7 @@ Clocks
 * Both clock pins are on the north edge above the east column.
 
 With the 40 ps offset the layout that serves both grades gives these worst slacks
-on the crossing paths (sign-off parasitics of commit d06e278, func mode):
+on the crossing paths (sign-off parasitics of release 1.1, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +37,18 @@ on the crossing paths (sign-off parasitics of commit d06e278, func mode):
      - Setup, SS, 1 GHz
      - Hold, FF
    * - cfg_clk to core_clk (request registers to core_clk registers)
-     - +208.4 ps
-     - +32.4 ps
-     - +18.5 ps
+     - +237.5 ps
+     - +61.5 ps
+     - +26.7 ps
    * - core_clk to cfg_clk (read data and responses to the AXI registers)
-     - +604.6 ps
-     - +428.6 ps
-     - +10.0 ps
+     - +593.8 ps
+     - +417.8 ps
+     - +19.9 ps
 
 The worst setup path of the first crossing runs from a slice select register on
 the cfg_clk side through the slice read-data mux into the core_clk read-data
 register. Since the address is decoded on the cfg_clk side, no decode lies on it.
-The 40 ps contract holds for both grades, and the layout tolerates 50 ps, set by
+The 40 ps contract holds for both grades, and the layout tolerates 59 ps, set by
 the hold side of the core_clk to cfg_clk crossing.
 
 Resets

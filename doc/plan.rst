@@ -604,7 +604,7 @@ The 1 GHz grade keeps the same 40 ps. At 1 GHz the setup side of the cfg_clk to
 core_clk crossing loses 176 ps against 850 MHz, which the old logic could not
 spare, so the address decode moved to the cfg_clk side (section Configuration).
 With the 40 ps in the SDC, the layout that serves both grades leaves this much
-at each crossing (sign-off parasitics of commit d06e278, func mode):
+at each crossing (sign-off parasitics of release 1.1, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -615,19 +615,19 @@ at each crossing (sign-off parasitics of commit d06e278, func mode):
      - Setup, SS, 1 GHz
      - Hold, FF
    * - cfg_clk to core_clk
-     - +208.4 ps
-     - +32.4 ps
-     - +18.5 ps
+     - +237.5 ps
+     - +61.5 ps
+     - +26.7 ps
    * - core_clk to cfg_clk
-     - +604.6 ps
-     - +428.6 ps
-     - +10.0 ps
+     - +593.8 ps
+     - +417.8 ps
+     - +19.9 ps
 
 Each of these slacks can take that much more offset in its own direction, so the
-layout tolerates 50 ps. Hold of the core_clk to cfg_clk crossing binds, and it
+layout tolerates 59 ps. Hold of the core_clk to cfg_clk crossing binds, and it
 does not depend on the grade. The setup side of the first crossing binds next, at
-72 ps in the 1 GHz grade. The contract stays at 40 ps, and the 10 ps above it is
-left for the changes of routing that a later layout brings.
+101 ps in the 1 GHz grade. The contract stays at 40 ps, and the 19 ps above it
+are left for the changes of routing that a later layout brings.
 
 Clock-pin slew is held to 60 ps at the typical corner, the sign-off limit for
 ASAP7.

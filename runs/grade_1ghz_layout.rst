@@ -166,3 +166,38 @@ ran over the SRAM stacks. The clock script now gives the band sinks of each leaf
 on the same branch. The slices' clock pins read 209 to 221 ps after the tree and 219 to 253 ps at sign-off, slice 2
 by 32 ps later: the ECO's fallback after DRT-1231 had routed the clock nets again with every other net. It now keeps
 the wires of the clock network.
+
+The next build (2a1682a, value-write bands clocked from inside) passed every clock item and every timing item at
+both grades. Its electrical check failed on two nets:
+
+.. code-block:: text
+
+    fail slew/func/SS: 2 pins over; worst _06201_/A 0.3463 ns (at most 0.32), _07241_/Y 0.3203 ns (at most 0.32)
+
+The first is the scan_mode net. buffer_ports leaves out inputs under case analysis, so the pin on the south edge
+drove 170 um of wire to the sequencer itself. The placement script now puts an input buffer beside the pin. The
+second is ``request_address[4]``, which reaches the four slices' cfg_addr pins; the ECO had repaired it to within
+10% of the limit, and its reroute took it 0.3 ps over. The ECO now repairs slew and capacitance to 20% under the
+limits. The release 1.1 build (``runs/release.rst``) is the first with both changes.
+
+Release layout
+--------------
+
+The clean clone of release 1.1 built the layout that both grades sign off (``runs/release.rst``). The flow's final
+read +24.6 ps of setup and +10.2 ps of hold at 1 GHz, and every sign-off check of the four configurations passed.
+The project's flat timing check did not:
+
+.. code-block:: text
+
+    FAIL  func/slow core_clk arrival, u_slice1 - top     +33.9 ps (415.5 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow core_clk arrival, u_slice2 - top     +38.9 ps (420.4 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow core_clk arrival, u_slice3 - top     +31.5 ps (413.0 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow setup WNS, TNS                       -0.5 ps, -0.5 ps    (1 GHz only, scan_in[3] into slice 1)
+
+The top's registers arrive at 381.6 ps at SS and the slices' at 402.7 to 420.4 ps. At FF the offsets are +10.1
+to +22.9 ps and pass. The tree was balanced after it was built, from placement estimates, and the routed clock
+nets to the three southern slices' gates came out slower than estimated. Both grades' flat setup and hold
+otherwise pass (850 MHz setup +87.5 ps, hold +8.6 ps). The miss stays in ``tb/pending``. Balancing the tree
+again from the routed clock nets, or delaying the top's register branch in the ECO by about 20 ps, would move
+the hold of the slice-to-top paths by the same amount at FF, where flat hold reads +8.6 ps, so neither was tried
+in this release.

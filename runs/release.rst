@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit {{Y}}. It adds the 1 GHz grade on one layout of each level, built at 1 GHz by the flow and
+signed off by both grades' configurations (``runs/grade_1ghz_layout.rst``, ``runs/top_grid_1ghz.rst``).
+
+Clean build
+~~~~~~~~~~~
+
+The repository was cloned into a new folder with an empty build folder. Both levels were built there with the flow
+files of commit 5dfedbd, which no later commit changes. The first ``make signoff THREADS=8`` of that clone passed
+nx_slice and stopped at fathom_nx, whose run passed every check but its record, written for an earlier layout:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    fail cell_area_um2: 1509.1, recorded as 1454 (within 29.1)
+    fail setup_slack_ns: 0.12044, recorded as 0.039711 (within 0.0235)
+    SIGNOFF FAIL fathom_nx (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The records of all four configurations were then renewed with ``signoff run --record`` in the same clone:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nx_slice_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fathom_nx_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    {{REC850}}
+
+{{MAKERUN}}
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.1 against release 1.0.1 (sign-off runs of the clean clone)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1, 850 MHz
+     - 1.1, 850 MHz
+     - 1.1, 1 GHz
+   * - Slice setup, SS
+     - +80.2 ps
+     - +103.5 ps
+     - +21.9 ps
+   * - Slice hold, FF
+     - +8.2 ps
+     - +8.6 ps
+     - +8.6 ps
+   * - Top setup, SS, func / xoff / shift
+     - +6.0 / +7.9 / +998.9 ps
+     - +120.4 / +145.5 / +1,054.6 ps
+     - +30.6 / +30.6 / +878.6 ps
+   * - Top hold, FF
+     - +9.9 ps
+     - +10.2 ps
+     - +10.2 ps
+   * - cfg_clk to core_clk crossing, setup SS / hold FF
+     - +63.5 / +9.9 ps
+     - +237.5 / +26.7 ps
+     - +61.5 / +26.7 ps
+   * - core_clk to cfg_clk crossing, setup SS / hold FF
+     - +492.6 / +22.4 ps
+     - +593.8 / +19.9 ps
+     - +417.8 / +19.9 ps
+   * - Slice drop, VDD / VSS
+     - 0.30% / 0.29%
+     - 0.40% / 0.34%
+     - 0.47% / 0.40%
+   * - Top drop, VDD / VDD_X / VSS
+     - 1.76% worst
+     - 1.47% / 1.18% / 1.61%
+     - 1.72% / 1.39% / 1.89%
+   * - Power at the workload, TT, slice / top
+     - 18.6 / 99.7 mW
+     - 18.6 / 99.7 mW
+     - 21.9 / 116.9 mW
+   * - Cell area, slice / top
+     - 2,110.9 / 1,434 um2
+     - 2,113.4 / 1,509.1 um2
+     - same layout
+   * - Synthesized cells, slice / top
+     - 13,337 / 7,784
+     - 13,337 / 7,755
+     - same
+   * - DRC markers judged, LVS faults
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The crossing slacks were read by OpenROAD from the clean clone's sign-off database and parasitics, with the
+committed func constraints at each period.
+
 Release 1.0.1
 -------------
 

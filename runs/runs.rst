@@ -469,3 +469,103 @@ is named in the last column.
      - 0
      - n/a
      - top_grid_1ghz
+   * - nx_slice
+     - layout at 1 GHz, one SRAM clock buffer each from the branch above the leaf
+     - final (flow)
+     - -3.2
+     - -10.1
+     - n/a
+     - 0
+     - n/a
+     - 2,113 um2
+     - grade_1ghz_layout
+   * - nx_slice
+     - arrival SRAMs' read clock one level up (91d3c12)
+     - final, sign-off at 1 GHz and 850 MHz
+     - +21.9 (1 GHz), +103.5 (850 MHz)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,113 um2
+     - grade_1ghz_layout
+   * - fathom_nx
+     - ready clamp copies left to the placer
+     - clock tree
+     - -126.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1ghz_layout
+   * - fathom_nx
+     - ready clamp copies placed in the west strip
+     - global route
+     - -147.3
+     - -10,644
+     - +2.6
+     - 0
+     - n/a
+     - n/a
+     - grade_1ghz_layout
+   * - fathom_nx
+     - ready clamps placed at their pins, one ECO round
+     - final, sign-off at 1 GHz
+     - -41.6
+     - -744
+     - pass
+     - 0
+     - 0
+     - 1,503 um2
+     - grade_1ghz_layout
+   * - fathom_nx
+     - new grid, two ECO rounds, enable tree from synthesis
+     - final (flow) at 1 GHz
+     - -61.3
+     - n/a
+     - +8.8
+     - 0 after 13 extra iterations
+     - n/a
+     - 1,494 um2
+     - grade_1ghz_layout
+   * - fathom_nx
+     - one enable buffer for each slice (d06e278)
+     - final (flow at 1 GHz); sign-off slack passed at both grades, clocks failed
+     - +30.7
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 1,509 um2
+     - grade_1ghz_layout
+   * - fathom_nx
+     - value-write bands clocked from inside (2a1682a)
+     - final (flow at 1 GHz); sign-off slack and clocks passed, slew failed on scan_mode
+     - +22.3
+     - 0
+     - +10.2
+     - 0
+     - n/a
+     - 1,524 um2
+     - grade_1ghz_layout
+   * - nx_slice
+     - release 1.1, clean clone
+     - final, sign-off of both grades
+     - +103.5 (850 MHz), +21.9 (1 GHz)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,113 um2
+     - release
+   * - fathom_nx
+     - release 1.1, clean clone (5dfedbd flow files)
+     - final, sign-off of both grades; flat timing open
+     - +120.4 (850 MHz), +30.6 (1 GHz)
+     - 0
+     - +10.2
+     - 0 after 11 extra iterations
+     - 0
+     - 1,509 um2
+     - release

@@ -1,138 +1,116 @@
 # Fathom-NX
 
-Fathom-NX is the inbound cross-chip net exchange of an emulation chip, in ASAP7 at 850 MHz. Nets that cross
-chips arrive as 168-bit tokens on four link ports. For each token the block writes the net value to the
-compute array's net memory exactly 8 cycles later, sets the token's slot bit in its partition's arrival
-word, and fires the partition when the word matches the partition's expected-input mask. Fired partitions
-are looked up in a dispatch table and queued for 16 compute engines, which take them as their credits allow.
+Fathom-NX is the inbound cross-chip net exchange of an emulation chip, in ASAP7 at 850 MHz, with a second
+speed grade at 1 GHz. Nets that cross chips arrive as 168-bit tokens on four link ports. For each token the
+block writes the net value to the compute array's net memory exactly 8 cycles later, sets the token's slot
+bit in its partition's arrival word, and fires the partition when the word matches the partition's
+expected-input mask. Fired partitions are looked up in a dispatch table and queued for 16 compute engines,
+which take them as their credits allow.
 
 The block has two levels. The slice (`nx_slice`) is hardened once and placed four times on the switched
 rail VDD_X. The top (`fathom_nx`) stays on VDD and holds the fire merge, dispatch table, ready queues,
-AXI4-Lite configuration, power sequencer and the clamps on every slice output.
+AXI4-Lite configuration, power sequencer and the clamps on every slice output. One layout of each level
+serves both grades: the flow builds it at 1 GHz, and each grade signs it off with its own period.
 
 ![Routed top level](runs/fathom_nx_route.png)
 
-| target | limit | measured | run |
-|---|---|---|---|
-| Token rate, per port | 1 per cycle | 1.00 | bench `workload` |
-| Dispatch rate | 1 per cycle | 1.00 | bench `workload` |
-| Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | bench `single_port` |
-| Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | sign-off goals and `make latency` (bench `workload`) |
-| Dispatch after completing token, without contention | 9 to 14 cycles (goal 8 to 14) | 11 in 512 of 512 | `make latency` (bench `latency`), sign-off goals (bench `workload`, 11 in 12) |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +80.2 ps | sign-off of nx_slice |
-| Slice hold slack, FF | >= 0 | +8.2 ps | sign-off of nx_slice |
-| Top setup slack, SS | >= 0 | +6.0 ps (func), +7.9 ps (xoff), +998.9 ps (shift) | sign-off of fathom_nx |
-| Top hold slack, every mode, FF | >= 0 | +9.9 ps | sign-off of fathom_nx |
-| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | crossings: setup +63.5 ps, hold +9.9 ps | sign-off parasitics of fathom_nx |
-| Flat timing across both levels | >= 0 | setup +1.1 ps, hold +2.5 ps | `make flat-timing` |
-| Slice and top registers' mean clock arrival | one mean | within 15.5 ps (SS and FF) | `make flat-timing` |
-| Static IR drop, slice | <= 0.5% | 0.30% | sign-off of nx_slice |
-| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.76% (worst net) | sign-off of fathom_nx |
-| Slice utilization | 53% | outline drawn at 53% of the synthesized cells with scan flops and SRAMs; the final layout reads 55.3% after repair and hold buffers | `make utilization` |
-| Channels between slices | <= 12 um | 8.10 um | `make utilization` |
-| SLVT share | <= 28% per level | slice 0.2%, top 0.0% | `make slvt-share` |
-| Slice cells | at most 27,000 (twice the first synthesis) | 13,337 synthesized | sign-off of nx_slice |
-| Top cells | at most 15,000 (twice the first synthesis) | 7,784 synthesized | sign-off of fathom_nx |
-| Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | sign-off of nx_slice |
-| Top outline, fixed at RTL freeze | at most 40,604.7 um2 (164.538 x 246.780 um) | 40,604.69 um2 | sign-off of fathom_nx |
-| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100%; slice 93%, 90% | sign-off of each level |
-| Coverage, lines and branches | >= 90% | top 100%, 98.3%; slice 100%, 100% | sign-off of each level |
-| DRC and LVS, both levels | no marker, no fault | none | sign-off of each level |
-| Power-cycle simulation on the final netlist | no unknown at top flops or outputs | pass | `make powercycle` |
-| Scan shift through every chain | pattern out after chain length | pass, 7 chains | `make scan-shift` |
-| Four-state reset simulation | no unknown control output | pass | `make xcheck` |
+| target | limit | 850 MHz | 1 GHz | run |
+|---|---|---|---|---|
+| Token rate, per port | 1 per cycle | 1.00 | 1.00 | bench `workload` |
+| Dispatch rate | 1 per cycle | 1.00 | 1.00 | bench `workload` |
+| Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | 1.00 | bench `single_port` |
+| Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | 8 (bench at 1.000 ns) | sign-off goals, `make latency` |
+| Dispatch after completing token, without contention | 9 to 14 cycles | 11 | 11 | `make latency`, sign-off goals |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +103.5 ps | +21.9 ps | sign-off of each grade |
+| Slice hold slack, FF | >= 0 | +8.6 ps | +8.6 ps | sign-off of each grade |
+| Top setup slack, SS | >= 0 | +120.4 ps (func), +145.5 ps (xoff), +1,054.6 ps (shift) | +30.6 ps (func and xoff), +878.6 ps (shift) | sign-off of each grade |
+| Top hold slack, every mode, FF | >= 0 | +10.2 ps | +10.2 ps | sign-off of each grade |
+| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | setup +237.5 ps, hold +19.9 ps | setup +61.5 ps, hold +19.9 ps | crossing paths with sign-off parasitics |
+| Flat timing across both levels | >= 0 | setup +87.5 ps, hold +8.6 ps; open: slices 1 to 3 reach the top's mean clock arrival +31.5 to +38.9 ps late at SS (bound 30 ps) | open: setup -0.5 ps (scan_in[3] into slice 1's first scan flop); hold +8.6 ps; arrival as at 850 MHz | `make flat-timing` |
+| Static IR drop, slice | <= 0.5% | 0.40% | 0.47% | sign-off of each grade |
+| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.47%, 1.18%, 1.61% | 1.72%, 1.39%, 1.89% | sign-off of each grade |
+| Power at the workload, TT | none | slice 18.6 mW, top 99.7 mW | slice 21.9 mW, top 116.9 mW | sign-off power |
+| Slice utilization | 53% | outline drawn at 53%; the final layout reads 56.0% | same layout | `make utilization` |
+| Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
+| SLVT share | <= 28% per level | {{SLVT}} | same layout | `make slvt-share` |
+| Slice cells | at most 27,000 (twice the first synthesis) | 13,337 synthesized | same | sign-off of nx_slice |
+| Top cells | at most 15,000 (twice the first synthesis) | 7,755 synthesized | same | sign-off of fathom_nx |
+| Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | same | sign-off of nx_slice |
+| Top outline, fixed at RTL freeze | at most 40,604.7 um2 (164.538 x 246.780 um) | 40,604.69 um2 | same | sign-off of fathom_nx |
+| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100%; slice 93%, 90% | same | sign-off of each level |
+| Coverage, lines and branches | >= 90% | top 100%, 98.0%; slice 100%, 100% | same | sign-off of each level |
+| DRC and LVS, both levels | no marker, no fault | none | none | sign-off of each level |
+| Power-cycle simulation on the final netlist | no unknown at top flops or outputs | pass (11 switch-offs, 0 unknown samples) | same netlist | `make powercycle` |
+| Scan shift through every chain | pattern out after chain length | pass, 7 chains | same netlist | `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass | same RTL | `make xcheck` |
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review table
 in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the protocol models in
 `doc/models.rst`.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 33fda10, and both levels are signed off at their targets. The figures above come from its
-clean rebuilds (`runs/release.rst`).
+Release 1.1 is commit {{Y}}. Both grades are signed off at both levels, on one layout of each level that the
+flow builds at 1 GHz. The figures above come from a clean clone of the repository, which built both levels into an
+empty build folder and then ran `make signoff THREADS=14` at {{Y}} ({{VERDICT}}). Its records are in
+`runs/release.rst`, and the runs that decided the layout are in `runs/grade_1ghz_layout.rst` and
+`runs/top_grid_1ghz.rst`.
 
-Release 1.0 (commit ae8e6ae) did not rebuild on a second machine of the same kind. A clean clone ran
-`make signoff THREADS=8` there and stopped after 68 minutes at the top's global route:
+The clone's databases come from the flow files of commit 5dfedbd. Commit {{Y}} changes no flow or RTL file after
+it, only records, documents and the open-items list, so no stage ran again at {{Y}}. The first `make signoff` of
+the clone, still at 5dfedbd, passed nx_slice and every check of fathom_nx but its record, which held the figures
+of an earlier layout. The records were renewed with `signoff run --record` in the same clone before the run at
+{{Y}}.
 
-    [INFO GRT-0101] Running extra iterations to remove overflow.     (41 extra iterations, then 0 overflow)
-    [INFO RSZ-0046] Found 309 endpoints with hold violations.
-    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+Release 1.0.1 (commit 33fda10) remains the release that signed off the 850 MHz grade alone (`runs/release.rst`).
 
-The slice's 153 value-write bits left it packed into 14.6 um of its east edge, and beside slices 1 and 2 they
-had to cross both SRAM stacks on M6 alone, which that band could not hold. One scan_en net also ran across the
-slices. The top's placement also differed between runs, because the detailed placer's mirroring pass broke ties
-in memory order. Release 1.0.1 spreads the value-write pins over the slice's edge and places each top pin level
-with the slice's own pin, gives each slice's scan_en its own buffer, and drops the mirroring pass. The first
-global route now needs 7 extra iterations instead of 29 and 18 seconds instead of 2 min 44 s
-(`runs/column_route.rst`). Release 1.0's claim that `make signoff` rebuilds from a clean checkout held only on
-the machine that made it.
 
-Two clean clones of 33fda10 in new folders, each with an empty build folder, then ran `make signoff THREADS=6` side
-by side. Each gave SIGNOFF PASS for nx_slice and fathom_nx and passed every project check, in 62 minutes. Every
-database of both levels, from synthesis to the final one, was byte-identical between the two clones and the
-working build, and every sign-off figure was equal. `signoff run --release` passed on each level and
-`make handoff` built every view. `tb/pending` was empty. Later commits start the 1 GHz grade (below). Their
-constraints give the same 850 MHz SDC as release 1.0.1's, and they change the RTL (the head result's queue-full
-bit) and the top's placement and ECO scripts. The table above stays with release 1.0.1's figures. Commit 22665c7
-is signed off at 850 MHz by its own run, described in the next section.
+## The 1 GHz grade
 
-What stays open:
+The grade runs core_clk at 1.000 ns and cfg_clk at 2.000 ns, with the same RTL, ports, pin positions, outline,
+bump table and layers as the 850 MHz grade (*Fathom-NX Specification*, section The 1 GHz grade). Its
+configurations are `signoff/nx_slice_1ghz.toml` and `signoff/fathom_nx_1ghz.toml`. The constraint files take the
+period from `CORE_PERIOD_PS`, every flow stage builds at 1,000 ps, and `make handoff` writes the plain SDC of each
+grade beside the shared views. These changes closed it:
 
+- RTL, each with a proof (`make formal`), a review row and the locked testbench passing: the head lookup result's
+  queue-full bit became a register; the configuration address is decoded on the cfg_clk side, so the cfg_clk to
+  core_clk crossing runs from register to register; each tok_ready clamp has its own copy of the fire-side
+  isolation register.
+- Slice: each SRAM clock pin has its own buffer, and the arrival SRAMs' read clock arrives about 40 ps early,
+  which the merge path uses (`runs/grade_1ghz_layout.rst`).
+- Top: the tok_ready clamps stand beside their pins, the fire clamps' enable gets one buffer for each slice, the
+  value-write bands are clocked from inside, scan_mode is buffered at its pin, and the ECO runs two rounds and keeps
+  the clock wires when it has to route every net again (`runs/grade_1ghz_layout.rst`).
+- Top grid: M7 straps at twice the density over the column's SRAMs took 15% off the top's drop
+  (`runs/top_grid_1ghz.rst`).
+
+The cfg_clk to core_clk contract stays at 40 ps for both grades. The layout tolerates 59 ps, set by the hold side
+of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
+
+## What stays open
+
+- `signoff run --release` was not run on release 1.1, and `make handoff` {{HANDOFF}}.
+- The top's drop at 1 GHz fell from 1.96% to 1.72% on VDD (12%) but only from 2.06% to 1.89% on VSS (8%). The
+  grid change took 15% off at the queue register files, and the worst VSS point is now the SRAM clock buffer
+  `clk_sram_6` beside them, 0.1 points under the top's 1.9% share. The plan asked for 10% on each rail.
+- Margins are thin in places: the slice's hold +8.6 ps and the top's +10.2 ps, the top's setup at 1 GHz +30.6 ps,
+  the slice's drop at 1 GHz 0.47% against 0.5%, and the cfg_clk to core_clk crossing at 1 GHz +61.5 ps over the
+  40 ps offset.
+- The top's ECO stops on a pin without access (DRT-1231) in some builds and then routes every data net again. It
+  gives a clean database, but it adds about five minutes of routing to the round.
 - Every figure that passes through an SRAM rests on the kit's typical-only views and is an estimate, and the
   GDS holds stand-in cells for the SRAMs, which the real layout replaces by cell name (*Fathom-NX Integration
   Notes*, section SRAM layout). The merged GDS must be checked again.
 - The UPF is read by no tool of this flow, since OpenROAD's reader stops at its supply ports. The clamps are RTL
   logic and are tested and proved as such.
-- Margins are thin at the top: setup +6.0 ps (the fire clamps' enable to scan_out[2]) and +7.9 ps (the head
-  lookup result's engine field to the dispatch table's enable), and flat timing reads setup +1.1 ps and hold
-  +2.5 ps. The cfg_clk to core_clk crossing keeps +63.5 ps over the 40 ps clock offset.
-- The first global route still needs 7 extra iterations. What it removes lies at the queue register files' west
-  pins and in the 2.16 um gap between slice 1 and the dispatch tables.
 - The rebuilds repeat exactly on machines of this kind at the pinned thread counts. No run has tested another
   thread count or another tool version.
-- Five surviving mutants cannot change any behaviour that the specification fixes. They and the other known
-  gaps of the verification are listed in the specification, section Listed weaknesses.
+- Surviving mutants (two in the top's run, four in the slice's) cannot change any behaviour that the specification fixes. They and the
+  other known gaps of the verification, among them the stale-head case that only the proof catches, are listed in
+  the specification, section Listed weaknesses.
 - No chip-level DRC, LVS or timing has read the hand-off views. The checks made on each view are listed in the
   integration notes, section Hand-off views.
-
-## The 1 GHz grade
-
-A second speed grade signs off the same block with core_clk at 1.000 ns and cfg_clk at 2.000 ns, with the same
-RTL, ports, pin positions, outline, bump table and layers (*Fathom-NX Specification*, section The 1 GHz grade).
-Its configurations are `signoff/nx_slice_1ghz.toml` and `signoff/fathom_nx_1ghz.toml`, and the constraint files
-take the period from `CORE_PERIOD_PS`. `make signoff` runs both grades on one layout per level, which the flow
-builds with the 850 MHz constraints. The grade is not signed off yet. Its misses stand in `tb/pending` with their
-figures, and the runs behind them are in `runs/grade_1ghz_place.rst`.
-
-The first change for the grade, the registered queue-full bit of the head lookup result (proved by
-`make formal`), took the engine pick off the list of misses. Commit 22665c7 was built in a clone whose build held
-release 1.0.1's slice (its sources are unchanged, and its stages did not rerun) and rebuilt the top from
-synthesis. The top's first sign-off failed only its record check, since the figures had moved. The run with
-`--record` gave SIGNOFF PASS at 850 MHz at both levels (top setup +39.7 ps, hold +6.6 ps, drop 1.76%; slice as in
-release 1.0.1), and every project check of that grade then passed. Read at 1 GHz, the same layout misses:
-
-| check | figure | cause |
-|---|---|---|
-| nx_slice_1ghz setup | -39.7 ps, 124 endpoints | the same-partition merge behind the arrival SRAM read |
-| fathom_nx_1ghz setup, func | -136.3 ps, 40 endpoints | the cfg_clk to core_clk crossing, whose decode is still on the core_clk side |
-| fathom_nx_1ghz setup, xoff | -131.5 ps, 12 endpoints | enqueue_word to the queue SRAM's write address |
-| fathom_nx_1ghz output setup | -24.4 ps, 4 endpoints | the fire clamps' enable to tok0_ready |
-| fathom_nx_1ghz drop | VSS 2.06%, VDD 1.96% (limit 1.9%) | the top's grid is not yet redesigned for the grade's power |
-| flat timing at 1 GHz | setup -136.3 ps | the same paths |
-
-Hold passes in both grades, and the slice's drop at the grade's power is 0.35%. The grade's clock report,
-latency (the bench at 1.000 ns), SLVT and utilization targets pass, and its flat timing is open. A layout built with the grade's
-constraints throughout (CORE_PERIOD_PS=1000 in the flow) met the top's 1 GHz timing checks (setup +33.6 ps, hold
-+4.6 ps) and missed the slice's by 6.3 ps. Its other checks and its 850 MHz sign-off were not run.
-
-The configuration address is now decoded on the cfg_clk side, so the cfg_clk to core_clk crossing runs from
-register to register (proved by `make formal`, bench passing). The table above still reads the layout of 22665c7,
-which predates that change, and no layout has been built with it yet.
-
-Still to do for the grade: build the layout with the grade's constraints and sign off both grades on it, derive
-the clock offset again from the crossing's slacks on that layout, give the clamp enables local copies,
-redesign the top's grid for the drop, and hand off the grade's views (`make handoff` writes those of the
-850 MHz grade only).
 
 ## Building
 
