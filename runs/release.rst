@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit {{Y}}. It adds the 1 GHz grade on one layout of each level, built at 1 GHz by the flow and
+Release 1.1 is commit dafb8b8. It adds the 1 GHz grade on one layout of each level, built at 1 GHz by the flow and
 signed off by both grades' configurations (``runs/grade_1ghz_layout.rst``, ``runs/top_grid_1ghz.rst``).
 
 Clean build
@@ -28,9 +28,52 @@ The records of all four configurations were then renewed with ``signoff run --re
     SIGNOFF PASS nx_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nx_slice_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fathom_nx_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-    {{REC850}}
+    SIGNOFF PASS fathom_nx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-{{MAKERUN}}
+The first --record run of fathom_nx ran beside the stopped make signoff, whose nx_slice run had emptied the slice's
+report folder, and its power and drop checks could not read the slice's power. It was run again alone.
+
+The clone then moved to commit dafb8b8, which changes no flow, RTL or constraint file, and ran
+``make signoff THREADS=14``. No stage of the flow ran again except the slice's ECO check, whose inputs include
+the sign-off parasitics that the record runs had rewritten, and which left its database unchanged. The run gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    TOTAL fathom_nx: 62 pass, 0 fail, 0 note                (floorplan check)
+    POWERCYCLE PASS, SCAN PASS (slice and top chains), XCHECK PASS
+    TOTAL flat-timing: 44 passed, 3 failed
+    OPEN  flat-timing: every miss is listed as open in the pending list
+    TOTAL slvt-share: 2 passed, 0 failed
+    TOTAL utilization: 4 passed, 0 failed
+    TOTAL clock-report: 2 passed, 0 failed
+    TOTAL latency: 6 passed, 0 failed
+    SIGNOFF PASS nx_slice_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    TOTAL flat-timing-1ghz: 42 passed, 5 failed
+    OPEN  flat-timing-1ghz: every miss is listed as open in the pending list
+    TOTAL slvt-share-1ghz, utilization-1ghz, clock-report-1ghz, latency-1ghz: all passed
+
+The run ended with exit 0 after 2,823 s.
+
+``signoff run --release`` then passed on all four configurations in the same clone:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nx_slice_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in a clone outside the project's own folder. ``make handoff`` in the same clone built every view of both
+grades, 54 files, each plain SDC read back against the committed constraints with equal slacks, and a manifest
+naming dafb8b8 with a clean tree.
+
+The figures of both grades' flat timing are in the run record of the layout (``runs/grade_1ghz_layout.rst``,
+section Release layout). The clean clone built the slice once and the top three times as the flow changed
+(commits babd4d1, bb4e963 and 5dfedbd), each time from the first stage whose inputs had changed.
+
 
 Figures
 ~~~~~~~

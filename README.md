@@ -19,8 +19,8 @@ serves both grades: the flow builds it at 1 GHz, and each grade signs it off wit
 | Token rate, per port | 1 per cycle | 1.00 | 1.00 | bench `workload` |
 | Dispatch rate | 1 per cycle | 1.00 | 1.00 | bench `workload` |
 | Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | 1.00 | bench `single_port` |
-| Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | 8 (bench at 1.000 ns) | sign-off goals, `make latency` |
-| Dispatch after completing token, without contention | 9 to 14 cycles | 11 | 11 | `make latency`, sign-off goals |
+| Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | 8 in 9,264 of 9,264 (bench at 1.000 ns) | sign-off goals, `make latency` |
+| Dispatch after completing token, without contention | 9 to 14 cycles | 11 in 512 of 512 | 11 | `make latency`, sign-off goals |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +103.5 ps | +21.9 ps | sign-off of each grade |
 | Slice hold slack, FF | >= 0 | +8.6 ps | +8.6 ps | sign-off of each grade |
 | Top setup slack, SS | >= 0 | +120.4 ps (func), +145.5 ps (xoff), +1,054.6 ps (shift) | +30.6 ps (func and xoff), +878.6 ps (shift) | sign-off of each grade |
@@ -30,9 +30,9 @@ serves both grades: the flow builds it at 1 GHz, and each grade signs it off wit
 | Static IR drop, slice | <= 0.5% | 0.40% | 0.47% | sign-off of each grade |
 | Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.47%, 1.18%, 1.61% | 1.72%, 1.39%, 1.89% | sign-off of each grade |
 | Power at the workload, TT | none | slice 18.6 mW, top 99.7 mW | slice 21.9 mW, top 116.9 mW | sign-off power |
-| Slice utilization | 53% | outline drawn at 53%; the final layout reads 56.0% | same layout | `make utilization` |
+| Slice utilization | 53% | outline drawn at 53%; the final layout reads 55.3% after repair and hold buffers | same layout | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
-| SLVT share | <= 28% per level | {{SLVT}} | same layout | `make slvt-share` |
+| SLVT share | <= 28% per level | slice 0.2%, top 0.0% | same layout | `make slvt-share` |
 | Slice cells | at most 27,000 (twice the first synthesis) | 13,337 synthesized | same | sign-off of nx_slice |
 | Top cells | at most 15,000 (twice the first synthesis) | 7,755 synthesized | same | sign-off of fathom_nx |
 | Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | same | sign-off of nx_slice |
@@ -50,17 +50,19 @@ in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and t
 
 ## Release 1.1
 
-Release 1.1 is commit {{Y}}. Both grades are signed off at both levels, on one layout of each level that the
-flow builds at 1 GHz. The figures above come from a clean clone of the repository, which built both levels into an
-empty build folder and then ran `make signoff THREADS=14` at {{Y}} ({{VERDICT}}). Its records are in
+Release 1.1 is commit dafb8b8, with one layout of each level that the flow builds at 1 GHz. The sign-off command
+passes both grades at both levels, and every project check passes but flat timing, which is open at both grades
+(`tb/pending`, and the first item below). Neither grade is therefore signed off in full. The figures above come from a clean clone of the repository, which built both levels into an
+empty build folder and then ran `make signoff THREADS=14` at dafb8b8 in 47 minutes: SIGNOFF PASS for nx_slice, fathom_nx, nx_slice_1ghz and
+fathom_nx_1ghz, every project check passing, and flat timing open at both grades as listed. Its records are in
 `runs/release.rst`, and the runs that decided the layout are in `runs/grade_1ghz_layout.rst` and
 `runs/top_grid_1ghz.rst`.
 
-The clone's databases come from the flow files of commit 5dfedbd. Commit {{Y}} changes no flow or RTL file after
-it, only records, documents and the open-items list, so no stage ran again at {{Y}}. The first `make signoff` of
+The clone's databases come from the flow files of commit 5dfedbd. Commit dafb8b8 changes no flow or RTL file after
+it, only records, documents and the open-items list, so no stage ran again at dafb8b8. The first `make signoff` of
 the clone, still at 5dfedbd, passed nx_slice and every check of fathom_nx but its record, which held the figures
 of an earlier layout. The records were renewed with `signoff run --record` in the same clone before the run at
-{{Y}}.
+dafb8b8.
 
 Release 1.0.1 (commit 33fda10) remains the release that signed off the 850 MHz grade alone (`runs/release.rst`).
 
@@ -71,7 +73,7 @@ The grade runs core_clk at 1.000 ns and cfg_clk at 2.000 ns, with the same RTL, 
 bump table and layers as the 850 MHz grade (*Fathom-NX Specification*, section The 1 GHz grade). Its
 configurations are `signoff/nx_slice_1ghz.toml` and `signoff/fathom_nx_1ghz.toml`. The constraint files take the
 period from `CORE_PERIOD_PS`, every flow stage builds at 1,000 ps, and `make handoff` writes the plain SDC of each
-grade beside the shared views. These changes closed it:
+grade beside the shared views. These changes brought it to the sign-off command's pass:
 
 - RTL, each with a proof (`make formal`), a review row and the locked testbench passing: the head lookup result's
   queue-full bit became a register; the configuration address is decoded on the cfg_clk side, so the cfg_clk to
@@ -90,7 +92,15 @@ of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, section Cloc
 
 ## What stays open
 
-- `signoff run --release` was not run on release 1.1, and `make handoff` {{HANDOFF}}.
+- Flat timing, at both grades: the registers of slices 1 to 3 reach the top's mean clock arrival +31.5 to +38.9 ps
+  late at SS, against the 30 ps bound, while flat setup and hold pass at 850 MHz. At 1 GHz flat setup also misses
+  by 0.5 ps, from scan_in[3] into slice 1's first scan flop in func and xoff. The tree is balanced from placement
+  estimates and the routed clock nets to the southern slices' gates came out slower (`runs/grade_1ghz_layout.rst`,
+  section Release layout).
+- `signoff run --release` passed on all four configurations in the clean clone (the release bars do not read
+  the project's own checks, so flat timing stays open beside them). `make handoff` built every view of both grades in the clean clone (54 files, the
+  plain SDC of each grade read back against the committed constraints), with a manifest naming dafb8b8 and a
+  clean tree.
 - The top's drop at 1 GHz fell from 1.96% to 1.72% on VDD (12%) but only from 2.06% to 1.89% on VSS (8%). The
   grid change took 15% off at the queue register files, and the worst VSS point is now the SRAM clock buffer
   `clk_sram_6` beside them, 0.1 points under the top's 1.9% share. The plan asked for 10% on each rail.
@@ -120,11 +130,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (about 5 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through placement, `signoff run --early` on both levels and the floorplan check |
+| `make test` | the CI test (about 5 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through placement, `signoff run --early` on both levels and both grades, and the floorplan check |
 | `make nx_slice-gds`, `make fathom_nx-gds` | each level to GDS, one database per stage under `build/` |
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade (about an hour and a half) |
 | `make formal` | the proofs of the head result's queue-full bit, of the configuration decode registers and of the tok_ready clamps' isolation registers (SymbiYosys, outside CI) |
-| `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and the bump table |
+| `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, the SDC of each grade, UPF and the bump table |
 | `make nx_slice-views` | the slice's LEF and Liberty views for the top |
 | `make sim` | every testbench run |
 | `make powercycle scan-shift xcheck` | the netlist simulations |
