@@ -527,18 +527,28 @@ core_clk (850 MHz, 1.176 ns) enters at the north edge above the east column. A
 trunk runs south in the column and feeds the four slice clock gates
 (``nx_clock_gate``, on VDD) and the top's registers. Each slice's clock pin is at
 mid-height on its east edge, with its clock gate beside it. The top tree reaches
-each slice's clock pin early by the slice's own insertion delay, taken from the
-slice's timing model, so slice and top registers share one mean arrival. The
-flat timing check measures this.
+each slice's clock pin early by the slice's own insertion delay, so slice and
+top registers share one mean arrival. The flat timing check measures this.
 
 The trunk is placed by script: a root buffer at the pin, a middle buffer at
 mid-height, and from it the register branch and two buffers that each feed a pair
-of slice clock gates from halfway between them. The slice's insertion delay is
-taken as the middle of the minimum and maximum clock tree paths of its Liberty
-view. Delay buffers in front of the register branch bring the top registers'
-mean arrival to the slice pins' arrival plus that delay, and delay buffers at the
-cfg_clk pin bring cfg_clk to the same mean. The SRAM clock pins hang on leaves of
-the register tree.
+of slice clock gates from halfway between them. Each slice gate is an ICGx5,
+stronger than the wrapper's ICGx2, because the slice's tree slows with the edge
+at its pin (about 15 ps between a 50 ps and a 110 ps edge at SS).
+
+The slice's insertion delay is the mean clock arrival of its flip-flops. The
+slice's views give it for edges of 20 to 140 ps at the clock pin, and the top
+reads it at the edge that each slice pin sees. Delay buffers in front of the
+register branch bring the top registers' mean arrival to that of the slices, and
+delay buffers at the cfg_clk pin bring cfg_clk to the same mean. The balance is
+made on placement parasitics, which read the top's register tree about 9 ps
+early against the slice pins after routing, so the slices are balanced 9 ps late
+at that stage. The SRAM clock pins hang on leaves of the register tree.
+
+The Liberty's own figure, the middle of its shortest and longest clock paths,
+served until release 1.1. Once the arrival SRAMs' read clock came one level
+earlier it read 46 ps under the mean, and slices 1 to 3 arrived 31.5 to 38.9 ps
+after the top's registers at SS.
 
 Inside the slice each SRAM clock pin has a buffer of its own, driven from the
 branch above the nearest leaf buffer, so that the heavy pin arrives with the

@@ -9,6 +9,7 @@ TOP_VIEWS   := $(TOP_BUILD)/views
 export SLICE_LEF      ?= $(TOP_VIEWS)/nx_slice.lef
 export SLICE_LIB_SLOW ?= $(TOP_VIEWS)/nx_slice_slow.lib
 export SLICE_LIB_FAST ?= $(TOP_VIEWS)/nx_slice_fast.lib
+export SLICE_INSERTION ?= $(TOP_VIEWS)/nx_slice_slow_insertion.txt
 
 TOP_RTL     := rtl/nx_pkg.sv $(filter-out rtl/nx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC     := $(wildcard constraints/fathom_nx_*.sdc)
@@ -21,7 +22,7 @@ OPENROAD    := openroad -exit -no_init -threads $(TOP_THREADS)
 # build and are rewritten only when the slice's views change.
 $(TOP_VIEWS)/nx_slice.lef: $(TOP_FLOW)/slice_views.py FORCE
 	python3 $(TOP_FLOW)/slice_views.py $(SLICE_VIEWS) $(TOP_VIEWS)
-$(TOP_VIEWS)/nx_slice_slow.lib $(TOP_VIEWS)/nx_slice_fast.lib: $(TOP_VIEWS)/nx_slice.lef
+$(TOP_VIEWS)/nx_slice_slow.lib $(TOP_VIEWS)/nx_slice_fast.lib $(SLICE_INSERTION): $(TOP_VIEWS)/nx_slice.lef
 
 fathom_nx-synth: $(TOP_BUILD)/1_synth.v
 fathom_nx-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -64,7 +65,8 @@ fathom_nx-bumps: $(TOP_BUILD)/2_floorplan.odb
 .PHONY: fathom_nx-cts
 fathom_nx-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(SLICE_INSERTION) $(TOP_SETUP) $(TOP_TIMING) \
+		FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs

@@ -569,3 +569,13 @@ is named in the last column.
      - 0
      - 1,509 um2
      - release
+   * - fathom_nx
+     - slice insertion from the flip-flops' mean, ICGx5 slice gates, BUFx6f at each slice's scan_in
+     - final, sign-off of both grades; flat timing passed at both
+     - +127.5 (850 MHz), +32.4 (1 GHz)
+     - 0
+     - +9.9
+     - 0 after 13 extra iterations
+     - 0
+     - 1,502 um2
+     - flat_timing_clock

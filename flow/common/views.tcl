@@ -22,6 +22,18 @@ read_spef $::env(INPUT_SPEF)
 report_clock_latency -include_internal_latency
 write_timing_model -scene $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
+# INSERTION DELAY
+# The Liberty gives only the shortest and longest clock path, and its arcs see an ideal edge at the clock pin. The
+# top balances its tree against the mean clock arrival of the block's flip-flops, which follows the edge that the
+# top's clock gate drives into the pin, so the mean is written for a range of edges at the pin.
+set file [open $view_dir/${design}_${corner}_insertion.txt w]
+foreach slew {20 40 60 80 100 120 140} {
+    set_input_transition $slew [get_ports core_clk]
+    puts $file [format "%d %.1f" $slew [mean_clock_arrival core_clk]]
+}
+close $file
+set_input_transition 0 [get_ports core_clk]
+
 # ABSTRACT
 # M1 to M6 are blocked over the whole slice. M7 keeps only the VDD and VSS straps, which are the slice's supply
 # pins, so the top can drop vias onto them and route between them.

@@ -72,6 +72,10 @@ foreach inst [$block getInsts] {
 set slices [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "nx_slice" ? [$inst getName] : [continue]}
 }]]
+# The wrapper's ICGx2 drove each slice pin with a 100 to 122 ps edge at the slow corner, which slowed the slice's
+# own tree by 15 ps and left slices 1 to 3 over 30 ps late on the top in the flat timing of release 1.1. The
+# strongest single-stage gate halves that edge.
+set slice_gate_master ICGx5_ASAP7_75t_$logic_vt
 set gates {}
 foreach name $slices {
   set pin [[$block findInst $name] findITerm core_clk]
@@ -90,6 +94,7 @@ foreach name $slices {
     set y [expr {$y > $middle ? [um [$box yMax]] + 1.5 : [um [$box yMin]] - 1.5}]
   }
   move_to $gate $x $y
+  $gate swapMaster [$db findMaster $slice_gate_master]
   lappend gates $gate
   puts [format "clock gate %s for %s at %.2f %.2f" [$gate getName] $name $x $y]
 }
@@ -259,30 +264,27 @@ foreach inst [$block getInsts] {
 }
 
 # SLICE INSERTION DELAY
-# The slice's registers must share the top registers' mean arrival, so each slice pin is reached earlier by the
-# slice's own insertion delay, taken as the middle of the shortest and longest clock tree paths in its Liberty. A
-# view written from a placed slice has none, and then the figure of the placed slice's own tree is used.
-set placed_slice_insertion 173.0
-set file [open $::env(SLICE_LIB_SLOW)]
-set liberty [read $file]
+# Each slice's registers must share the top registers' mean arrival, so each slice pin is reached earlier by the
+# slice's own insertion delay. The slice's views give the mean arrival of its flip-flops for a range of edges at
+# its clock pin, and the figure is read at the edge that the pin sees here. The middle of the Liberty's shortest
+# and longest clock paths, used before, was 46 ps under the routed mean, because the arrival SRAMs' early clock
+# sets the shortest path.
+set insertion_table {}
+set file [open $::env(SLICE_INSERTION)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\d+) ([0-9.]+)$} $line -> slew arrival]} { error "clock: unparsed insertion line '$line'" }
+  lappend insertion_table $slew $arrival
+}
 close $file
-set clock_pin [string range $liberty [string first {pin("core_clk")} $liberty] end]
-set paths {}
-foreach kind {min max} {
-  set arc [string first "timing_type : ${kind}_clock_tree_path;" $clock_pin]
-  if {$arc >= 0 && [regexp {values\("([0-9.]+)"\)} [string range $clock_pin $arc [expr {$arc + 400}]] -> value]} {
-    lappend paths $value
-  }
+if {[llength $insertion_table] < 4} { error "clock: the slice insertion table has under two points" }
+proc slice_insertion {slew} {
+  set points $::insertion_table
+  set index 2
+  while {$index < [llength $points] - 2 && $slew > [lindex $points $index]} { incr index 2 }
+  lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] low_slew low high_slew high
+  return [expr {$low + ($high - $low) * ($slew - $low_slew) / double($high_slew - $low_slew)}]
 }
-set slice_insertion 0.0
-if {[llength $paths] == 2} {
-  set slice_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-}
-if {$slice_insertion == 0.0} {
-  puts "clock: the slice's Liberty has no insertion delay, using the placed slice's $placed_slice_insertion ps"
-  set slice_insertion $placed_slice_insertion
-}
-puts [format "clock: slice insertion delay %.1f ps" $slice_insertion]
 
 # BALANCE
 # A delay buffer goes in front of the register branch while the top registers arrive early against the slices, or
@@ -294,15 +296,22 @@ proc pin_arrival {name} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
 }
+proc slice_arrival {name} {
+  set slew [get_property [get_pins $name/core_clk] slew_max]
+  return [expr {[pin_arrival $name/core_clk] + [slice_insertion $slew]}]
+}
+# The top's register tree read 14.7 ps later after routing than this estimate, and the slice pins 5 to 7 ps later,
+# because the leaves route partly below the layer that the estimate assumes. The slices are balanced 9 ps late here.
+set routed_offset 9.0
 set step 12.0
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
   set top_mean [mean_clock_arrival core_clk slow]
   set cfg_mean [mean_clock_arrival cfg_clk slow]
-  set pins [lmap name $slices {pin_arrival $name/core_clk}]
-  set slice_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $slice_insertion}]
-  puts [format "balance %d: top %.1f ps, slices %.1f ps (pins %s), cfg_clk %.1f ps" $round $top_mean $slice_mean \
-    [join [lmap value $pins {format %.1f $value}] " "] $cfg_mean]
+  set arrivals [lmap name $slices {slice_arrival $name}]
+  set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $routed_offset}]
+  puts [format "balance %d: top %.1f ps, slices %.1f ps (%s), cfg_clk %.1f ps" $round $top_mean $slice_mean \
+    [join [lmap value $arrivals {format %.1f $value}] " "] $cfg_mean]
   set changed 0
   if {$top_mean < $slice_mean - $step} {
     add_delay [$block findInst clk_registers]
@@ -345,13 +354,13 @@ write_db $build/4_cts.odb
 # REPORTS
 set report $build/4_cts_timing.rpt
 set file [open $report w]
-puts $file [format "slice insertion %.1f ps" $slice_insertion]
 puts $file [format "core_clk mean %.1f ps slow, %.1f ps fast" [mean_clock_arrival core_clk slow] \
   [mean_clock_arrival core_clk fast]]
 puts $file [format "cfg_clk mean %.1f ps slow, %.1f ps fast" [mean_clock_arrival cfg_clk slow] \
   [mean_clock_arrival cfg_clk fast]]
 foreach name $slices {
-  puts $file [format "%s clock pin %.1f ps slow" $name [pin_arrival $name/core_clk]]
+  puts $file [format "%s clock pin %.1f ps slow, edge %.1f ps, registers %.1f ps" $name [pin_arrival $name/core_clk] \
+    [get_property [get_pins $name/core_clk] slew_max] [slice_arrival $name]]
 }
 close $file
 report_worst_slack -max -digits 1 >> $report

@@ -220,6 +220,23 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 
+# SLICE SCAN INPUTS
+# The slice's view times scan_in at an ideal edge, and a hold buffer stands right behind the pin inside the slice.
+# In release 1.1 the port's BUFx2 drove slice 1's pin with a 97 ps edge, the hold buffer then took 121 ps, and
+# flat timing at 1 GHz missed setup by 0.5 ps on that path, which the top's own timing saw at +57 ps. The buffer
+# that drives each slice's scan_in is made a BUFx6f.
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+foreach index {0 1 2 3} {
+  set net [[[$block findInst u_slice$index] findITerm scan_in] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_buffer $driver]} {
+    error "place: slice $index's scan_in is driven by [$driver getName], not a buffer"
+  }
+  $driver swapMaster $strong_buffer
+  puts "place: [$driver getName] drives u_slice$index/scan_in as BUFx6f"
+}
+estimate_parasitics -placement
+
 # DETAILED PLACEMENT
 # No mirroring pass follows. optimize_mirroring breaks ties between equal flips in memory order, so two runs of
 # the same input differed in a few flops' orientation, and the routes after them differed too.

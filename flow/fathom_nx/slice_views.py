@@ -97,8 +97,9 @@ def main():
         fail("usage: slice_views.py SOURCE_DIR TARGET_DIR")
     source, target = sys.argv[1:]
     os.makedirs(target, exist_ok=True)
-    names = ["nx_slice.lef", "nx_slice_slow.lib", "nx_slice_fast.lib", "nx_slice_typical.lib"]
-    required = names[:3]
+    names = ["nx_slice.lef", "nx_slice_slow.lib", "nx_slice_fast.lib", "nx_slice_slow_insertion.txt",
+             "nx_slice_typical.lib"]
+    required = names[:4]
     for name in names:
         path = os.path.join(source, name)
         if not os.path.exists(path):
@@ -107,7 +108,12 @@ def main():
             continue
         with open(path) as handle:
             text = handle.read()
-        converted = convert_lef(text) if name.endswith(".lef") else convert_liberty(text)
+        if name.endswith(".txt"):
+            converted = text
+        elif name.endswith(".lef"):
+            converted = convert_lef(text)
+        else:
+            converted = convert_liberty(text)
         if "\\[" in converted:
             fail("%s still has an escaped bus bit after conversion" % name)
         if name.endswith(".lef") and not re.search(r"^MACRO nx_slice\b", converted, re.M):

@@ -1,0 +1,130 @@
+Flat timing: slice clock arrival
+================================
+
+Release 1.1 passed the sign-off command at both grades, but the project's flat timing check failed at both. The
+registers of slices 1 to 3 reached the top's mean clock arrival too late at SS, and at 1 GHz one scan input path
+into slice 1 missed setup:
+
+.. code-block:: text
+
+    INFO  func/slow core_clk mean arrival, top           381.6 ps over 1511 registers
+    PASS  func/slow core_clk arrival, u_slice0 - top     +21.2 ps (402.7 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow core_clk arrival, u_slice1 - top     +33.9 ps (415.5 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow core_clk arrival, u_slice2 - top     +38.9 ps (420.4 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow core_clk arrival, u_slice3 - top     +31.5 ps (413.0 over 2608 registers)         bound within +-30 ps
+    FAIL  func/slow setup WNS, TNS                       -0.5 ps, -0.5 ps    (1 GHz, scan_in[3] to u_slice1/_23484_/SI)
+
+The release record put the late slices down to slow routed clock nets to the southern gates. Arrivals read along
+the tree in the flat session of the release layout showed otherwise:
+
+.. list-table:: Release 1.1 layout, SS, arrivals midway between early and late (ps)
+   :header-rows: 1
+
+   * - Point
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - Slice clock gate output
+     - 214.9
+     - 220.1
+     - 226.0
+     - 225.2
+   * - Edge at the slice's first clock buffer
+     - 100.4
+     - 122.2
+     - 118.2
+     - 100.6
+   * - Slice registers, mean
+     - 402.7
+     - 415.5
+     - 420.4
+     - 413.0
+   * - Inside the slice (difference)
+     - 187.8
+     - 195.4
+     - 194.4
+     - 187.8
+
+The top's tree put 143.8 ps of insertion delay behind each slice pin, the middle of the Liberty's shortest and
+longest clock paths (100.9 and 186.8 ps). Since the arrival SRAMs' read clock was moved one level up the slice
+tree, that middle no longer stands for the flip-flops. The slice alone, with an ideal edge at its pin, has a mean
+flip-flop arrival of 167.7 ps, and the mean grows by about 2 ps for every 10 ps of edge at the pin. The wrapper's
+ICGx2 drove each slice pin with a 100 to 122 ps edge, so each slice's registers came 44 to 52 ps after the
+figure that the tree was balanced on. The placement estimate of the top's register tree was 14.7 ps early as
+well, which took part of that back.
+
+The scan path was slow for a related reason. The slice's Liberty gives scan_in a scalar setup at an ideal edge,
+and inside the slice a hold buffer stands right behind the pin. The port buffer, a BUFx2, drove slice 1's pin
+with a 97 ps edge, and the hold buffer then took 121 ps, so the top's own timing read +57 ps where flat timing
+read -0.5 ps.
+
+Fix
+---
+
+- The slice's views now give the mean flip-flop arrival for edges of 20 to 140 ps at the clock pin
+  (``nx_slice_slow_insertion.txt`` beside the Liberty), and the top's clock script reads it at the edge that each
+  slice pin sees after the tree is built. The balance allows 9 ps for the register tree's routed wires, since the
+  placement estimate read that tree 14.7 ps early and the slice pins 5 to 7 ps early.
+- Each slice clock gate is made an ICGx5 (LVT) in the clock script. Swapping only the gates on the release
+  layout, in the flat session, moved the slices to -10.8 to +3.2 ps.
+- The buffer that drives each slice's scan_in is made a BUFx6f after placement.
+
+The top was rebuilt from placement on the release slice. The balance added the same three delay buffers to the
+register branch as in release 1.1:
+
+.. code-block:: text
+
+    balance 0: top 289.7 ps, slices 358.6 ps (364.1 370.9 371.5 363.9), cfg_clk 208.9 ps
+    balance 3: top 366.9 ps, slices 357.5 ps (362.9 369.7 370.4 362.8), cfg_clk 284.8 ps
+
+Results
+-------
+
+Both top configurations passed the sign-off command on the rebuilt layout (30 checks each, the records within
+their 2%), and flat timing passed at both grades:
+
+.. code-block:: text
+
+    INFO  func/slow core_clk mean arrival, top           389.3 ps over 1511 registers
+    PASS  func/slow core_clk arrival, u_slice0 - top     -7.4 ps (381.9 over 2608 registers)          bound within +-30 ps
+    PASS  func/slow core_clk arrival, u_slice1 - top     -1.2 ps (388.2 over 2608 registers)          bound within +-30 ps
+    PASS  func/slow core_clk arrival, u_slice2 - top     +7.9 ps (397.2 over 2608 registers)          bound within +-30 ps
+    PASS  func/slow core_clk arrival, u_slice3 - top     -0.9 ps (388.4 over 2608 registers)          bound within +-30 ps
+    TOTAL flat-timing: 47 passed, 0 failed
+    TOTAL flat-timing-1ghz: 47 passed, 0 failed
+
+.. list-table:: Release 1.1 layout against the rebuilt top (sign-off and flat timing)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Rebuilt top
+   * - Slice arrival against the top, SS
+     - +21.2 to +38.9 ps
+     - -7.4 to +7.9 ps
+   * - Slice arrival against the top, FF
+     - +10.1 to +22.9 ps
+     - +7.7 to +20.0 ps
+   * - Flat setup, 850 MHz and 1 GHz
+     - +87.5 ps, -0.5 ps
+     - +101.9 ps, +13.9 ps
+   * - Flat hold, FF
+     - +8.6 ps
+     - +8.5 ps
+   * - Top setup, 850 MHz and 1 GHz
+     - +120.4 ps, +30.6 ps
+     - +127.5 ps, +32.4 ps
+   * - Top hold, FF
+     - +10.2 ps
+     - +9.9 ps
+   * - Top drop at 1 GHz, VDD, VDD_X, VSS
+     - 1.72%, 1.39%, 1.89%
+     - 1.74%, 1.39%, 1.89%
+
+The worst flat setup path at 1 GHz is still scan_in[3] into slice 1, now at +13.9 ps. Flat hold is set inside
+the slices (+8.5 ps), as the slice's own sign-off reads it. The top's global route took 13 extra iterations to
+reach no overflow, and both ECO rounds left no DRC marker.
+
+Not checked in this run: the netlist simulations, the other target scripts and the slice, which was not rebuilt.
+The clean clone run of the release covers them (``runs/release.rst``).
