@@ -541,9 +541,9 @@ slice's views give it for edges of 20 to 140 ps at the clock pin, and the top
 reads it at the edge that each slice pin sees. Delay buffers in front of the
 register branch bring the top registers' mean arrival to that of the slices, and
 delay buffers at the cfg_clk pin bring cfg_clk to the same mean. The balance is
-made on placement parasitics, which read the top's register tree about 9 ps
-early against the slice pins after routing, so the slices are balanced 9 ps late
-at that stage. The SRAM clock pins hang on leaves of the register tree.
+made on placement parasitics, which read the top's register tree about 8 ps
+early against the slice clock gates after routing, so the slices are balanced 8 ps
+late at that stage. The SRAM clock pins hang on leaves of the register tree.
 
 The Liberty's own figure, the middle of its shortest and longest clock paths,
 served until release 1.1. Once the arrival SRAMs' read clock came one level
@@ -614,7 +614,7 @@ The 1 GHz grade keeps the same 40 ps. At 1 GHz the setup side of the cfg_clk to
 core_clk crossing loses 176 ps against 850 MHz, which the old logic could not
 spare, so the address decode moved to the cfg_clk side (section Configuration).
 With the 40 ps in the SDC, the layout that serves both grades leaves this much
-at each crossing (sign-off parasitics of release 1.1, func mode):
+at each crossing (sign-off parasitics of release 1.1.1, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -625,19 +625,20 @@ at each crossing (sign-off parasitics of release 1.1, func mode):
      - Setup, SS, 1 GHz
      - Hold, FF
    * - cfg_clk to core_clk
-     - +237.5 ps
-     - +61.5 ps
-     - +26.7 ps
+     - +216.1 ps
+     - +40.1 ps
+     - +19.0 ps
    * - core_clk to cfg_clk
-     - +593.8 ps
-     - +417.8 ps
-     - +19.9 ps
+     - +589.7 ps
+     - +413.7 ps
+     - +23.5 ps
 
 Each of these slacks can take that much more offset in its own direction, so the
-layout tolerates 59 ps. Hold of the core_clk to cfg_clk crossing binds, and it
-does not depend on the grade. The setup side of the first crossing binds next, at
-101 ps in the 1 GHz grade. The contract stays at 40 ps, and the 19 ps above it
-are left for the changes of routing that a later layout brings.
+layout tolerates 59 ps. Hold of the cfg_clk to core_clk crossing binds, and it
+does not depend on the grade. The setup side of the same crossing binds next, at
+80 ps in the 1 GHz grade, on the enable of the clock gate of the slice write-data
+registers. The contract stays at 40 ps, and the 19 ps above it are left for the
+changes of routing that a later layout brings.
 
 Clock-pin slew is held to 60 ps at the typical corner, the sign-off limit for
 ASAP7.

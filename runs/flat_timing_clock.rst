@@ -64,8 +64,8 @@ Fix
 
 - The slice's views now give the mean flip-flop arrival for edges of 20 to 140 ps at the clock pin
   (``nx_slice_slow_insertion.txt`` beside the Liberty), and the top's clock script reads it at the edge that each
-  slice pin sees after the tree is built. The balance allows 9 ps for the register tree's routed wires, since the
-  placement estimate read that tree 14.7 ps early and the slice pins 5 to 7 ps early.
+  slice pin sees after the tree is built. The balance allows 8 ps for the register tree's routed wires, since the
+  placement estimate read that tree 14.7 ps early and the slice gates' outputs 7 ps early on average.
 - Each slice clock gate is made an ICGx5 (LVT) in the clock script. Swapping only the gates on the release
   layout, in the flat session, moved the slices to -10.8 to +3.2 ps.
 - The buffer that drives each slice's scan_in is made a BUFx6f after placement.

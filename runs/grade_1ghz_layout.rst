@@ -201,3 +201,7 @@ otherwise pass (850 MHz setup +87.5 ps, hold +8.6 ps). The miss stays in ``tb/pe
 again from the routed clock nets, or delaying the top's register branch in the ECO by about 20 ps, would move
 the hold of the slice-to-top paths by the same amount at FF, where flat hold reads +8.6 ps, so neither was tried
 in this release.
+
+That diagnosis was incomplete. The routed clock reached the gates' outputs 1 to 16 ps after the estimate at the
+pins, but the tree had been balanced on a slice insertion delay 44 to 52 ps under the slices' routed mean
+flip-flop arrival, and the slice gates drove their pins with edges of 100 to 122 ps. The fix and its figures are in ``runs/flat_timing_clock.rst``.

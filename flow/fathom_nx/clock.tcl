@@ -300,9 +300,10 @@ proc slice_arrival {name} {
   set slew [get_property [get_pins $name/core_clk] slew_max]
   return [expr {[pin_arrival $name/core_clk] + [slice_insertion $slew]}]
 }
-# The top's register tree read 14.7 ps later after routing than this estimate, and the slice pins 5 to 7 ps later,
-# because the leaves route partly below the layer that the estimate assumes. The slices are balanced 9 ps late here.
-set routed_offset 9.0
+# After routing, the release 1.1 layout read the top's register tree 14.7 ps later than this estimate, and the slice
+# gates' outputs 0.5 to 16.3 ps later, 7 ps on average, because the leaves route partly below the layer that the
+# estimate assumes. The slices are balanced 8 ps late here.
+set routed_offset 8.0
 set step 12.0
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
