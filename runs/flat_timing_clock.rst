@@ -70,13 +70,16 @@ Fix
   layout, in the flat session, moved the slices to -10.8 to +3.2 ps.
 - The buffer that drives each slice's scan_in is made a BUFx6f after placement.
 
-The top was rebuilt from placement on the release slice. The balance added the same three delay buffers to the
-register branch as in release 1.1:
+The top was rebuilt from placement on the release slice, first with an allowance of 9 ps and then, in the clean
+clone of release 1.1.1, with 8 ps. Both builds gave byte-identical clock tree and routed databases. The balance
+added the same three delay buffers to the register branch as in release 1.1 (clone's log, each slice's figure
+being its pin arrival plus its insertion delay at its edge):
 
 .. code-block:: text
 
-    balance 0: top 289.7 ps, slices 358.6 ps (364.1 370.9 371.5 363.9), cfg_clk 208.9 ps
-    balance 3: top 366.9 ps, slices 357.5 ps (362.9 369.7 370.4 362.8), cfg_clk 284.8 ps
+    balance 0: top 289.7 ps, slices 359.6 ps (364.1 370.9 371.5 363.9), cfg_clk 208.9 ps
+    balance 3: top 366.9 ps, slices 358.5 ps (362.9 369.7 370.4 362.8), cfg_clk 284.8 ps
+    u_slice1 clock pin 191.2 ps slow, edge 48.8 ps, registers 370.6 ps
 
 Results
 -------

@@ -1,6 +1,164 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit a686118. It keeps release 1.1's RTL, slice and grid, and rebuilds the top from placement
+with the clock changes of ``runs/flat_timing_clock.rst``, which close the flat timing check at both grades.
+
+Clean build
+~~~~~~~~~~~
+
+The repository was cloned at a686118 into a new folder with an empty build folder, and ``make signoff
+THREADS=14`` built both levels there and ran every check. The slice's databases came out byte-identical to
+release 1.1's, and the top's clock tree and routed databases to those of the working build of the fix. The run
+gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    TOTAL fathom_nx: 62 pass, 0 fail, 0 note                (floorplan check)
+    POWERCYCLE PASS, SCAN PASS (slice and top chains), XCHECK PASS
+    TOTAL flat-timing: 47 passed, 0 failed
+    TOTAL slvt-share: 2 passed, 0 failed
+    TOTAL utilization: 4 passed, 0 failed
+    TOTAL clock-report: 2 passed, 0 failed
+    TOTAL latency: 6 passed, 0 failed
+    SIGNOFF PASS nx_slice_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    TOTAL flat-timing-1ghz: 47 passed, 0 failed
+    TOTAL slvt-share-1ghz: 2 passed, 0 failed
+    TOTAL utilization-1ghz: 4 passed, 0 failed
+    TOTAL clock-report-1ghz: 2 passed, 0 failed
+    TOTAL latency-1ghz: 6 passed, 0 failed
+
+The run ended with exit 0 after 4,546 s, builds included.
+
+``signoff run --release`` then passed on all four configurations in the same clone:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nx_slice_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in a clone outside the project's own folder, and passes in the project's own
+(``signoff lock``). ``make handoff`` in the same clone built every view of
+both grades, 54 files, each plain SDC read back against the committed constraints with equal slacks, and a
+manifest naming a686118 with a clean tree. The sign-off records of release 1.1 (``runs/signoff.csv``) held within their 2%
+for every configuration, so they were not renewed.
+
+The CI test (``.ci/run`` with an empty HOME) passed in 435 s in a clone at commit 0b77867, which differs from
+a686118 only in the top's clock script, the specification and the integration notes. ``make model`` and
+``make formal`` were not run for this release, since no RTL changed.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.1.1, 850 MHz against 1 GHz (sign-off runs of the clean clone, worst slack of each mode and corner)
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+   * - Slice setup, func, SS
+     - +103.5 ps
+     - +21.9 ps
+   * - Slice setup, func, FF
+     - +226.8 ps
+     - +160.8 ps
+   * - Slice hold, func, SS
+     - +29.9 ps
+     - +29.9 ps
+   * - Slice hold, func, FF
+     - +8.6 ps
+     - +8.6 ps
+   * - Slice setup, shift, SS
+     - +4,627.5 ps
+     - +4,627.5 ps
+   * - Slice setup, shift, FF
+     - +4,750.8 ps
+     - +4,750.8 ps
+   * - Slice hold, shift, SS
+     - +29.9 ps
+     - +29.9 ps
+   * - Slice hold, shift, FF
+     - +8.6 ps
+     - +8.6 ps
+   * - Top setup, func, SS
+     - +127.5 ps
+     - +32.4 ps
+   * - Top setup, func, FF
+     - +279.0 ps
+     - +191.0 ps
+   * - Top hold, func, SS
+     - +27.7 ps
+     - +27.7 ps
+   * - Top hold, func, FF
+     - +9.9 ps
+     - +9.9 ps
+   * - Top setup, xoff, SS
+     - +127.7 ps
+     - +32.4 ps
+   * - Top setup, xoff, FF
+     - +328.9 ps
+     - +237.5 ps
+   * - Top hold, xoff, SS
+     - +27.7 ps
+     - +27.7 ps
+   * - Top hold, xoff, FF
+     - +9.9 ps
+     - +9.9 ps
+   * - Top setup, shift, SS
+     - +1,049.9 ps
+     - +873.9 ps
+   * - Top setup, shift, FF
+     - +1,111.5 ps
+     - +935.5 ps
+   * - Top hold, shift, SS
+     - +27.7 ps
+     - +27.7 ps
+   * - Top hold, shift, FF
+     - +9.9 ps
+     - +9.9 ps
+   * - cfg_clk to core_clk crossing, setup SS / hold FF
+     - +216.1 / +19.0 ps
+     - +40.1 / +19.0 ps
+   * - core_clk to cfg_clk crossing, setup SS / hold FF
+     - +589.7 / +23.5 ps
+     - +413.7 / +23.5 ps
+   * - Flat timing, setup SS / hold FF
+     - +101.9 / +8.5 ps
+     - +13.9 / +8.5 ps
+   * - Slice clock arrival against the top, SS / FF
+     - -7.4 to +7.9 / +7.7 to +20.0 ps
+     - same layout
+   * - Slice drop, VDD / VSS
+     - 0.40% / 0.34%
+     - 0.47% / 0.40%
+   * - Top drop, VDD / VDD_X / VSS
+     - 1.48% / 1.18% / 1.61%
+     - 1.74% / 1.39% / 1.89%
+   * - Power at the workload, TT, slice / top
+     - 18.6 / 99.7 mW
+     - 21.9 / 116.9 mW
+   * - Cell area, slice / top
+     - 2,113.4 / 1,501.9 um2
+     - same layout
+   * - Synthesized cells, slice / top
+     - 13,337 / 7,755
+     - same
+   * - DRC markers judged, LVS faults
+     - 0, 0
+     - 0, 0
+
+The crossing slacks were read by OpenROAD from the sign-off database and parasitics with the committed func
+constraints at each period. The slice's hold at FF (+8.6 ps) and the top's (+9.9 ps, from tok2_data[15] into
+slice 2) are the hold margins of each level at both grades.
+
 Release 1.1
 -----------
 

@@ -570,7 +570,8 @@ is named in the last column.
      - 1,509 um2
      - release
    * - fathom_nx
-     - slice insertion from the flip-flops' mean, ICGx5 slice gates, BUFx6f at each slice's scan_in
+     - slice insertion from the flip-flops' mean, ICGx5 slice gates, BUFx6f at each slice's scan_in (release 1.1.1;
+       the clean clone gave the same figures)
      - final, sign-off of both grades; flat timing passed at both
      - +127.5 (850 MHz), +32.4 (1 GHz)
      - 0

@@ -23,12 +23,12 @@ serves both grades: the flow builds it at 1 GHz, and each grade signs it off wit
 | Dispatch after completing token, without contention | 9 to 14 cycles | 11 in 512 of 512 | 11 | `make latency`, sign-off goals |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +103.5 ps | +21.9 ps | sign-off of each grade |
 | Slice hold slack, FF | >= 0 | +8.6 ps | +8.6 ps | sign-off of each grade |
-| Top setup slack, SS | >= 0 | +120.4 ps (func), +145.5 ps (xoff), +1,054.6 ps (shift) | +30.6 ps (func and xoff), +878.6 ps (shift) | sign-off of each grade |
-| Top hold slack, every mode, FF | >= 0 | +10.2 ps | +10.2 ps | sign-off of each grade |
-| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | setup +237.5 ps, hold +19.9 ps | setup +61.5 ps, hold +19.9 ps | crossing paths with sign-off parasitics |
-| Flat timing across both levels | >= 0 | setup +87.5 ps, hold +8.6 ps; open: slices 1 to 3 reach the top's mean clock arrival +31.5 to +38.9 ps late at SS (bound 30 ps) | open: setup -0.5 ps (scan_in[3] into slice 1's first scan flop); hold +8.6 ps; arrival as at 850 MHz | `make flat-timing` |
+| Top setup slack, SS | >= 0 | +127.5 ps (func), +127.7 ps (xoff), +1,049.9 ps (shift) | +32.4 ps (func and xoff), +873.9 ps (shift) | sign-off of each grade |
+| Top hold slack, every mode, FF | >= 0 | +9.9 ps | +9.9 ps | sign-off of each grade |
+| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | setup +216.1 ps, hold +19.0 ps | setup +40.1 ps, hold +19.0 ps | crossing paths with sign-off parasitics |
+| Flat timing across both levels | >= 0, slice clock arrival within 30 ps of the top's | setup +101.9 ps, hold +8.5 ps, arrival -7.4 to +7.9 ps (SS) and +7.7 to +20.0 ps (FF) | setup +13.9 ps, hold +8.5 ps, arrival as at 850 MHz | `make flat-timing` |
 | Static IR drop, slice | <= 0.5% | 0.40% | 0.47% | sign-off of each grade |
-| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.47%, 1.18%, 1.61% | 1.72%, 1.39%, 1.89% | sign-off of each grade |
+| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.48%, 1.18%, 1.61% | 1.74%, 1.39%, 1.89% | sign-off of each grade |
 | Power at the workload, TT | none | slice 18.6 mW, top 99.7 mW | slice 21.9 mW, top 116.9 mW | sign-off power |
 | Slice utilization | 53% | outline drawn at 53%; the final layout reads 55.3% after repair and hold buffers | same layout | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
@@ -48,24 +48,19 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the protocol models in
 `doc/models.rst`.
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is commit dafb8b8, with one layout of each level that the flow builds at 1 GHz. The sign-off command
-passes both grades at both levels, and every project check passes but flat timing, which is open at both grades
-(`tb/pending`, and the first item below). Neither grade is therefore signed off in full. The figures above come from a clean clone of the repository, which built both levels into an
-empty build folder and then ran `make signoff THREADS=14` at dafb8b8 in 47 minutes: SIGNOFF PASS for nx_slice, fathom_nx, nx_slice_1ghz and
-fathom_nx_1ghz, every project check passing, and flat timing open at both grades as listed. Its records are in
-`runs/release.rst`, and the runs that decided the layout are in `runs/grade_1ghz_layout.rst` and
-`runs/top_grid_1ghz.rst`.
+Release 1.1.1 is commit a686118, and both grades are signed off at both levels. It is release 1.1 with the top's
+clock tree balanced on the slices' mean flip-flop arrival, stronger slice clock gates and a stronger driver at
+each slice's scan input (`runs/flat_timing_clock.rst`), which close the flat timing check that release 1.1 left
+open. The figures above come from a clean clone of the repository at a686118, which built both levels into an
+empty build folder and ran `make signoff THREADS=14`: SIGNOFF PASS for nx_slice, fathom_nx, nx_slice_1ghz and
+fathom_nx_1ghz, and every project check passing at both grades. `signoff run --release` passed on all four
+configurations and `make handoff` built the views of both grades in the same clone. The records are in
+`runs/release.rst`. Later commits add only records and this file.
 
-The clone's databases come from the flow files of commit 5dfedbd. Commit dafb8b8 changes no flow or RTL file after
-it, only records, documents and the open-items list, so no stage ran again at dafb8b8. The first `make signoff` of
-the clone, still at 5dfedbd, passed nx_slice and every check of fathom_nx but its record, which held the figures
-of an earlier layout. The records were renewed with `signoff run --record` in the same clone before the run at
-dafb8b8.
-
-Release 1.0.1 (commit 33fda10) remains the release that signed off the 850 MHz grade alone (`runs/release.rst`).
-
+Release 1.1 (commit dafb8b8) had the same slice and RTL, and its flat timing was open at both grades. Release
+1.0.1 (commit 33fda10) signed off the 850 MHz grade alone (`runs/release.rst`).
 
 ## The 1 GHz grade
 
@@ -88,25 +83,19 @@ grade beside the shared views. These changes brought it to the sign-off command'
   (`runs/top_grid_1ghz.rst`).
 
 The cfg_clk to core_clk contract stays at 40 ps for both grades. The layout tolerates 59 ps, set by the hold side
-of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
+of the cfg_clk to core_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
 
 ## What stays open
 
-- Flat timing, at both grades: the registers of slices 1 to 3 reach the top's mean clock arrival +31.5 to +38.9 ps
-  late at SS, against the 30 ps bound, while flat setup and hold pass at 850 MHz. At 1 GHz flat setup also misses
-  by 0.5 ps, from scan_in[3] into slice 1's first scan flop in func and xoff. The tree is balanced from placement
-  estimates and the routed clock nets to the southern slices' gates came out slower (`runs/grade_1ghz_layout.rst`,
-  section Release layout).
-- `signoff run --release` passed on all four configurations in the clean clone (the release bars do not read
-  the project's own checks, so flat timing stays open beside them). `make handoff` built every view of both grades in the clean clone (54 files, the
-  plain SDC of each grade read back against the committed constraints), with a manifest naming dafb8b8 and a
-  clean tree.
-- The top's drop at 1 GHz fell from 1.96% to 1.72% on VDD (12%) but only from 2.06% to 1.89% on VSS (8%). The
-  grid change took 15% off at the queue register files, and the worst VSS point is now the SRAM clock buffer
-  `clk_sram_6` beside them, 0.1 points under the top's 1.9% share. The plan asked for 10% on each rail.
-- Margins are thin in places: the slice's hold +8.6 ps and the top's +10.2 ps, the top's setup at 1 GHz +30.6 ps,
-  the slice's drop at 1 GHz 0.47% against 0.5%, and the cfg_clk to core_clk crossing at 1 GHz +61.5 ps over the
-  40 ps offset.
+- The top's drop at 1 GHz fell from 1.96% to 1.74% on VDD (11%) but only from 2.06% to 1.89% on VSS (8%),
+  0.007 points under the top's 1.9% share. The grid change took 15% off at the queue register files (1.75% on
+  VSS in its record), and the release layouts read more at the same point and the same power, for a cause not
+  traced. The worst VSS point is the SRAM clock buffer `clk_sram_6` between the two queue register files. In the
+  grid record 8.8 of its 12.3 mV lay in M9 between the column's bumps and the stacks, and M9 there already has
+  the deck's widest straps (`runs/top_grid_1ghz.rst`). The plan asked for 10% on each rail.
+- Margins are thin in places: the slice's hold +8.6 ps and the top's +9.9 ps, the top's setup at 1 GHz +32.4 ps,
+  flat setup at 1 GHz +13.9 ps, the slice's drop at 1 GHz 0.47% against 0.5%, the top's VSS drop at 1 GHz, and the
+  cfg_clk to core_clk crossing at 1 GHz +40.1 ps of setup and +19.0 ps of hold over the 40 ps offset.
 - The top's ECO stops on a pin without access (DRT-1231) in some builds and then routes every data net again. It
   gives a clean database, but it adds about five minutes of routing to the round.
 - Every figure that passes through an SRAM rests on the kit's typical-only views and is an estimate, and the
@@ -135,7 +124,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade (about an hour and a half) |
 | `make formal` | the proofs of the head result's queue-full bit, of the configuration decode registers and of the tok_ready clamps' isolation registers (SymbiYosys, outside CI) |
 | `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, the SDC of each grade, UPF and the bump table |
-| `make nx_slice-views` | the slice's LEF and Liberty views for the top |
+| `make nx_slice-views` | the slice's LEF and Liberty views for the top, and its mean clock arrival for each edge at its clock pin |
 | `make sim` | every testbench run |
 | `make powercycle scan-shift xcheck` | the netlist simulations |
 | `make flat-timing slvt-share utilization clock-report latency` | the targets that the sign-off command does not measure |
