@@ -81,6 +81,9 @@ grade beside the shared views. These changes brought it to the sign-off command'
   the clock wires when it has to route every net again (`runs/grade_1ghz_layout.rst`).
 - Top grid: M7 straps at twice the density over the column's SRAMs took 15% off the top's drop
   (`runs/top_grid_1ghz.rst`).
+- Top clock: the tree is balanced on the slices' mean flip-flop arrival at the edge that each slice pin sees, the
+  slice clock gates are ICGx5, and each slice's scan input is driven by a BUFx6f. This closed the flat timing
+  check (`runs/flat_timing_clock.rst`).
 
 The cfg_clk to core_clk contract stays at 40 ps for both grades. The layout tolerates 59 ps, set by the hold side
 of the cfg_clk to core_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
