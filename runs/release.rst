@@ -52,7 +52,8 @@ manifest naming a686118 with a clean tree. The sign-off records of release 1.1 (
 for every configuration, so they were not renewed.
 
 The CI test (``.ci/run`` with an empty HOME) passed in 435 s in a clone at commit 0b77867, which differs from
-a686118 only in the top's clock script, the specification and the integration notes. ``make model`` and
+a686118 only in the top's clock script, the specification and the integration notes, and again in 356 s at commit
+0a31dac, which adds this record and the README. ``make model`` and
 ``make formal`` were not run for this release, since no RTL changed.
 
 Figures
