@@ -100,6 +100,10 @@ Each sign-off run wrote into its own folder under build/signoff. Every run below
    * - ``--only equiv`` on a copy of fathom_nx_eco_1ghz with ``stage = "synthesis"``
      - eco_1ghz_synthscan
      - equiv FAIL, 5 registers (below)
+   * - ``make signoff-eco THREADS=4``, after the runs above and the changes below
+     - fathom_nx_eco, fathom_nx_eco_1ghz
+     - SIGNOFF PASS at both grades with the record check (31 checks), every project check below passed again, 62
+       minutes
 
 In both ECO runs frozen passed with 0 cells added, removed, resized or moved, and base_layers, ports, pins, pin
 order, outline and M8, V8 and M9 unchanged. equiv and rtl passed, and levels passed on the slice's own release 1.2
@@ -313,3 +317,5 @@ Not run
   revision 1.3 runs in the sign-off bench and gatesim checks.
 - The HB4xp67 cells of cluster 10, which could take back the hold margin of the new crossing path. The path meets
   the 40 ps contract without them.
+- A whole ``make signoff`` from a clean checkout, which now ends with the ECO. Its last step, ``make signoff-eco``,
+  ran on this build.

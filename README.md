@@ -124,7 +124,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 |---|---|
 | `make test` | the CI test (about 5 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, `--only lock,design,bench` on the ECO's patched copy, the slice through placement, `signoff run --early` on both levels and both grades, and the floorplan check |
 | `make nx_slice-gds`, `make fathom_nx-gds` | each level to GDS, one database per stage under `build/` |
-| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade (about an hour and a half) |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade, and then the metal-only ECO of release 1.3 built on that top, signed off at both grades and checked by the same scripts (`make signoff-eco`, about an hour more) |
 | `make formal` | the proofs of the head result's queue-full bit, of the configuration decode registers, of the tok_ready clamps' isolation registers and, on the ECO's patched copy, of ERROR.queue_full (SymbiYosys, outside CI) |
 | `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, the SDC of each grade, UPF and the bump table |
 | `make nx_slice-views` | the slice's LEF and Liberty views for the top, and its mean clock arrival for each edge at its clock pin |
