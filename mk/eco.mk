@@ -68,8 +68,9 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs
 # the top's own rules. It is counted in the stamp, and the rule fails when it is missing. This file is read before
 # the top's, so prerequisites name their paths and the top's variables appear only in recipes.
 ECO_BASE := build/fathom_nx/6_final
-ECO_METAL_SETUP := flow/fathom_nx/eco_metal.tcl flow/fathom_nx/setup.tcl flow/common/settings.tcl \
-	build/fathom_nx/views/nx_slice.lef build/fathom_nx/views/nx_slice_slow.lib build/fathom_nx/views/nx_slice_fast.lib
+ECO_METAL_SETUP := flow/fathom_nx/eco_metal.tcl flow/fathom_nx/eco_route.tcl flow/fathom_nx/setup.tcl \
+	flow/common/settings.tcl build/fathom_nx/views/nx_slice.lef build/fathom_nx/views/nx_slice_slow.lib \
+	build/fathom_nx/views/nx_slice_fast.lib
 
 fathom_nx_eco-final: $(ECO_BUILD)/6_final.odb
 fathom_nx_eco-gds: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef
@@ -95,23 +96,13 @@ $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb flow/fathom_nx/extract.tcl
 
 # GDS
 # The release top's GDS rule, streamed from the ECO's DEF into its own folder.
-ECO_STREAM := $(ECO_BUILD)/6_final_part.gds
-
 $(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/6_final.def flow/common/sram_cells.py FORCE
 	@test -s $(TOP_SLICE_GDS) || { echo "FAILED: $(TOP_SLICE_GDS) is missing, make nx_slice-gds first"; exit 1; }
 	@md5sum $(filter-out FORCE,$^) $(TOP_CELL_GDS) $(TOP_SRAM_LEFS) $(TOP_SLICE_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.inputs
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(ECO_BUILD)/klayout.lyt --reference-dir $(ECO_BUILD) --lef-files $(TOP_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fathom_nx -rd in_def=$(ECO_BUILD)/6_final.def \
-	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_BUILD)/klayout.lyt \
-	  -rd out_file=$(ECO_STREAM) -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/6_final_gds.log 2>&1
-	klayout -zz -rd gds=$(ECO_STREAM) -rd lefs="$(TOP_SRAM_LEFS)" -r $(FLOW_COMMON)/sram_cells.py \
-	  >> $(ECO_BUILD)/6_final_gds.log 2>&1
-	@grep '^sram_cells:' $(ECO_BUILD)/6_final_gds.log
-	mv $(ECO_STREAM) $@
+	$(call stream_top,$(ECO_BUILD))
 
 # SIGN-OFF GROUPS RUN IN CI
 signoff-eco-ci: eco-src

@@ -96,8 +96,8 @@ $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(T
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TOP_SETUP) FORCE
 	$(content_stamp)
 
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_SETUP) \
-		$(TOP_TIMING) FORCE
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl \
+		$(TOP_SETUP) $(TOP_TIMING) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(TOP_TIMING) FORCE
@@ -143,7 +143,6 @@ TOP_SRAM_LEFS := $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_
 TOP_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_SLICE_GDS := build/nx_slice/6_final.gds
 TOP_GDS_IN := $(TOP_CELL_GDS) $(TOP_SLICE_GDS)
-TOP_STREAM := $(TOP_BUILD)/6_final_part.gds
 
 # The slice's GDS is counted in the stamp without being a prerequisite.
 $(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_SRAM_LEFS) $(FLOW_COMMON)/sram_cells.py FORCE
@@ -151,17 +150,22 @@ $(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/6_final.def $(TOP_CELL_GDS) $(TOP_SRAM_LEF
 	@md5sum $(filter-out FORCE,$^) $(TOP_SLICE_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The stream is moved into place only once the SRAM cells are drawn, as in the slice's rule.
+# The stream of the DEF in folder $(1) is moved into place only once the SRAM cells are drawn, as in the slice's
+# rule. The ECO's layout is streamed by the same recipe.
+define stream_top
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(TOP_LEFS)
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fathom_nx -rd in_def=$(1)/6_final.def \
+  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt \
+  -rd out_file=$(1)/6_final_part.gds -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1
+klayout -zz -rd gds=$(1)/6_final_part.gds -rd lefs="$(TOP_SRAM_LEFS)" -r $(FLOW_COMMON)/sram_cells.py \
+  >> $(1)/6_final_gds.log 2>&1
+@grep '^sram_cells:' $(1)/6_final_gds.log
+mv $(1)/6_final_part.gds $(1)/6_final.gds
+endef
+
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.inputs
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fathom_nx -rd in_def=$(TOP_BUILD)/6_final.def \
-	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-	  -rd out_file=$(TOP_STREAM) -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1
-	klayout -zz -rd gds=$(TOP_STREAM) -rd lefs="$(TOP_SRAM_LEFS)" -r $(FLOW_COMMON)/sram_cells.py \
-	  >> $(TOP_BUILD)/6_final_gds.log 2>&1
-	@grep '^sram_cells:' $(TOP_BUILD)/6_final_gds.log
-	mv $(TOP_STREAM) $@
+	$(call stream_top,$(TOP_BUILD))
 
 # ROUTED PICTURE
 runs/fathom_nx_route.png: $(TOP_BUILD)/6_final.gds

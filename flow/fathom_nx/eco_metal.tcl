@@ -1,4 +1,5 @@
 source flow/fathom_nx/setup.tcl
+source flow/fathom_nx/eco_route.tcl
 
 # BASE
 # Release 1.2's routed top is read and never written.
@@ -385,31 +386,7 @@ dict for {name net} $touched {
 puts "eco_metal: [llength $used] spares connected, [dict size $touched] nets changed, $rerouted of them had wires"
 global_route -end_incremental
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that kept its wires. Every data net
-# then loses its wires and is routed again on the same guides. The clock nets keep theirs, because routed again
-# the south slices' clock pins arrived 30 ps later in the base's own ECO.
-if {[catch {detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1}]} {
-  puts "eco_metal: detailed route stopped, every data net routed again"
-  set clock_nets [lmap name {core_clk cfg_clk} {[$block findBTerm $name] getNet}]
-  for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-    foreach iterm [[lindex $clock_nets $index] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [$master getName]]} {
-        foreach pin [[$iterm getInst] getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ni $clock_nets} {
-            lappend clock_nets [$pin getNet]
-          }
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && $net ni $clock_nets && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
-}
+route_eco $block ${output}_drc.rpt eco_metal
 
 # FROZEN CELLS
 # A metal-only change keeps every cell of the base, fill included, with its master and place.
