@@ -4,77 +4,86 @@ HANDOFF_THREADS := 4
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_THREADS)
 LIBERTY_SUPPLIES := tclsh $(FLOW_COMMON)/liberty_supplies.tcl
 
-.PHONY: handoff fathom_nx-abstract fathom_nx-liberty fathom_nx-netlist-pg nx_slice-netlist-pg fathom_nx-sdc nx_slice-sdc
+.PHONY: handoff fathom_nx-abstract fathom_nx-liberty fathom_nx-netlist-pg nx_slice-netlist-pg fathom_nx-sdc nx_slice-sdc \
+	fathom_nx_eco-abstract fathom_nx_eco-liberty fathom_nx_eco-netlist-pg fathom_nx_eco-sdc
 
-fathom_nx-abstract: $(TOP_VIEWS)/fathom_nx.lef
-fathom_nx-liberty: $(TOP_VIEWS)/fathom_nx_slow.lib
-fathom_nx-netlist-pg: $(TOP_BUILD)/6_final_pg.v
 nx_slice-netlist-pg: $(SLICE_DIR)/6_final_pg.v
 
 $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 $(TOP_VIEWS)/nx_slice_typical.lib: $(TOP_VIEWS)/nx_slice.lef
 
-# CONTENT STAMPS
-$(TOP_BUILD)/abstract.inputs: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/bumps.csv $(TOP_FLOW)/abstract.tcl FORCE
-	$(content_stamp)
+# TOP VIEWS
+# Release 1.2's top and the ECO's top get the same views, each from its own build folder. Arguments: the name of
+# the views, their build folder. Both read the slice's Liberty from the release top's copies.
+define top_views
+$(1)-abstract: $(2)/views/fathom_nx.lef
+$(1)-liberty: $(2)/views/fathom_nx_slow.lib
+$(1)-netlist-pg: $(2)/6_final_pg.v
 
-$(TOP_BUILD)/liberty.inputs: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef constraints/fathom_nx_func.sdc \
+$(2)/abstract.inputs: $(2)/6_final.odb $(TOP_FLOW)/bumps.csv $(TOP_FLOW)/abstract.tcl FORCE
+	$$(content_stamp)
+
+$(2)/liberty.inputs: $(2)/6_final.odb $(2)/6_final.spef constraints/fathom_nx_func.sdc \
 		$(foreach corner,slow typical fast,$(TOP_VIEWS)/nx_slice_$(corner).lib) $(FLOW_COMMON)/settings.tcl \
 		$(TOP_FLOW)/liberty.tcl FORCE
-	$(content_stamp)
+	$$(content_stamp)
 
-$(TOP_BUILD)/netlist_pg.inputs: $(TOP_BUILD)/6_final.odb $(FLOW_COMMON)/netlist.tcl FORCE
-	$(content_stamp)
+$(2)/netlist_pg.inputs: $(2)/6_final.odb $(FLOW_COMMON)/netlist.tcl FORCE
+	$$(content_stamp)
 
-$(SLICE_DIR)/netlist_pg.inputs: $(SLICE_DIR)/6_final.odb $(FLOW_COMMON)/netlist.tcl FORCE
-	$(content_stamp)
-
-$(TOP_BUILD)/handoff_liberty.inputs: $(foreach corner,slow typical fast,$(TOP_VIEWS)/fathom_nx_$(corner).lib) \
+$(2)/handoff_liberty.inputs: $(foreach corner,slow typical fast,$(2)/views/fathom_nx_$(corner).lib) \
 		$(FLOW_COMMON)/liberty_supplies.tcl FORCE
+	$$(content_stamp)
+
+# Abstract
+$(2)/views/fathom_nx.lef: $(2)/abstract.inputs
+	@mkdir -p $$(@D)
+	$$(call run_stage,INPUT_DB=$(2)/6_final.odb BUMP_TABLE=$(TOP_FLOW)/bumps.csv OUTPUT_LEF=$$@ \
+		$(HANDOFF_OPENROAD) $(TOP_FLOW)/abstract.tcl,abstract,$(2)/abstract.log)
+
+# Liberty
+# One session for each corner, as for the slice's views. The slow view is written last, so a failed corner
+# leaves the stage to run again.
+$(2)/views/fathom_nx_slow.lib: $(2)/liberty.inputs
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(call top_liberty_env,$(2),typical) $(TOP_LIBERTY),typical Liberty,$(2)/liberty_typical.log)
+	$$(call run_stage,$(call top_liberty_env,$(2),fast) $(TOP_LIBERTY),fast Liberty,$(2)/liberty_fast.log)
+	$$(call run_stage,$(call top_liberty_env,$(2),slow) $(TOP_LIBERTY),slow Liberty,$(2)/liberty_slow.log)
+$(2)/views/fathom_nx_typical.lib $(2)/views/fathom_nx_fast.lib: $(2)/views/fathom_nx_slow.lib
+
+# Power-aware netlist
+$(2)/6_final_pg.v: $(2)/netlist_pg.inputs
+	$$(call run_stage,INPUT_DB=$(2)/6_final.odb OUTPUT_NETLIST=$$@ $(HANDOFF_OPENROAD) \
+		$(FLOW_COMMON)/netlist.tcl,power-aware netlist,$(2)/6_final_pg.log)
+
+# Hand-off Liberty
+$(HANDOFF)/$(1)/fathom_nx_slow.lib: $(2)/handoff_liberty.inputs
+	@mkdir -p $$(@D)
+	$(foreach corner,typical fast slow,$(LIBERTY_SUPPLIES) $(2)/views/fathom_nx_$(corner).lib \
+		$$(@D)/fathom_nx_$(corner).lib VDD:primary_power VDD_X:primary_power VSS:primary_ground && ) true
+$(HANDOFF)/$(1)/fathom_nx_typical.lib $(HANDOFF)/$(1)/fathom_nx_fast.lib: $(HANDOFF)/$(1)/fathom_nx_slow.lib
+endef
+
+TOP_LIBERTY := $(HANDOFF_OPENROAD) $(TOP_FLOW)/liberty.tcl
+top_liberty_env = INPUT_DB=$(1)/6_final.odb INPUT_SPEF=$(1)/6_final.spef BLOCK_SDC=constraints/fathom_nx_func.sdc \
+	CORNER=$(2) SLICE_LIB=$(TOP_VIEWS)/nx_slice_$(2).lib OUTPUT_LIB=$(1)/views/fathom_nx_$(2).lib
+
+$(eval $(call top_views,fathom_nx,$(TOP_BUILD)))
+$(eval $(call top_views,fathom_nx_eco,$(ECO_BUILD)))
+
+# SLICE VIEWS
+$(SLICE_DIR)/netlist_pg.inputs: $(SLICE_DIR)/6_final.odb $(FLOW_COMMON)/netlist.tcl FORCE
 	$(content_stamp)
 
 $(SLICE_DIR)/handoff_liberty.inputs: $(foreach corner,slow typical fast,$(TOP_VIEWS)/nx_slice_$(corner).lib) \
 		$(FLOW_COMMON)/liberty_supplies.tcl FORCE
 	$(content_stamp)
 
-# TOP ABSTRACT
-$(TOP_VIEWS)/fathom_nx.lef: $(TOP_BUILD)/abstract.inputs
-	$(call run_stage,INPUT_DB=$(TOP_BUILD)/6_final.odb BUMP_TABLE=$(TOP_FLOW)/bumps.csv OUTPUT_LEF=$@ \
-		$(HANDOFF_OPENROAD) $(TOP_FLOW)/abstract.tcl,abstract,$(TOP_BUILD)/abstract.log)
-
-# TOP LIBERTY
-# One session for each corner, as for the slice's views. The slow view is written last, so a failed corner
-# leaves the stage to run again.
-TOP_LIBERTY_ENV := INPUT_DB=$(TOP_BUILD)/6_final.odb INPUT_SPEF=$(TOP_BUILD)/6_final.spef \
-	BLOCK_SDC=constraints/fathom_nx_func.sdc
-TOP_LIBERTY := $(HANDOFF_OPENROAD) $(TOP_FLOW)/liberty.tcl
-
-$(TOP_VIEWS)/fathom_nx_slow.lib: $(TOP_BUILD)/liberty.inputs
-	$(call run_stage,$(TOP_LIBERTY_ENV) CORNER=typical SLICE_LIB=$(TOP_VIEWS)/nx_slice_typical.lib \
-		OUTPUT_LIB=$(TOP_VIEWS)/fathom_nx_typical.lib $(TOP_LIBERTY),typical Liberty,$(TOP_BUILD)/liberty_typical.log)
-	$(call run_stage,$(TOP_LIBERTY_ENV) CORNER=fast SLICE_LIB=$(TOP_VIEWS)/nx_slice_fast.lib \
-		OUTPUT_LIB=$(TOP_VIEWS)/fathom_nx_fast.lib $(TOP_LIBERTY),fast Liberty,$(TOP_BUILD)/liberty_fast.log)
-	$(call run_stage,$(TOP_LIBERTY_ENV) CORNER=slow SLICE_LIB=$(TOP_VIEWS)/nx_slice_slow.lib \
-		OUTPUT_LIB=$@ $(TOP_LIBERTY),slow Liberty,$(TOP_BUILD)/liberty_slow.log)
-$(TOP_VIEWS)/fathom_nx_typical.lib $(TOP_VIEWS)/fathom_nx_fast.lib: $(TOP_VIEWS)/fathom_nx_slow.lib
-
-# POWER-AWARE NETLISTS
-$(TOP_BUILD)/6_final_pg.v: $(TOP_BUILD)/netlist_pg.inputs
-	$(call run_stage,INPUT_DB=$(TOP_BUILD)/6_final.odb OUTPUT_NETLIST=$@ $(HANDOFF_OPENROAD) \
-		$(FLOW_COMMON)/netlist.tcl,power-aware netlist,$(TOP_BUILD)/6_final_pg.log)
-
 $(SLICE_DIR)/6_final_pg.v: $(SLICE_DIR)/netlist_pg.inputs
 	$(call run_stage,INPUT_DB=$(SLICE_DIR)/6_final.odb OUTPUT_NETLIST=$@ $(HANDOFF_OPENROAD) \
 		$(FLOW_COMMON)/netlist.tcl,power-aware netlist,$(SLICE_DIR)/6_final_pg.log)
 
-# HAND-OFF LIBERTY
 # The supply ports become pg_pins, so that the Liberty agrees with the abstract and the power-aware netlist.
-$(HANDOFF)/fathom_nx/fathom_nx_slow.lib: $(TOP_BUILD)/handoff_liberty.inputs
-	@mkdir -p $(@D)
-	$(foreach corner,typical fast slow,$(LIBERTY_SUPPLIES) $(TOP_VIEWS)/fathom_nx_$(corner).lib \
-		$(@D)/fathom_nx_$(corner).lib VDD:primary_power VDD_X:primary_power VSS:primary_ground && ) true
-$(HANDOFF)/fathom_nx/fathom_nx_typical.lib $(HANDOFF)/fathom_nx/fathom_nx_fast.lib: $(HANDOFF)/fathom_nx/fathom_nx_slow.lib
-
 $(HANDOFF)/nx_slice/nx_slice_slow.lib: $(SLICE_DIR)/handoff_liberty.inputs
 	@mkdir -p $(@D)
 	$(foreach corner,typical fast slow,$(LIBERTY_SUPPLIES) $(TOP_VIEWS)/nx_slice_$(corner).lib \
@@ -101,7 +110,7 @@ GRADE_SUFFIX.1ghz := _1ghz
 GRADE_PERIOD.850mhz := 1176
 GRADE_PERIOD.1ghz := 1000
 
-# Level, its build folder, mode, corner, the macro Liberty files of that corner and the grade.
+# Level, its build folder, mode, corner, the macro Liberty files of that corner, the grade and the name of the views.
 define plain_sdc
 $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack: $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
 $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc: $(2)/sdc.inputs
@@ -109,12 +118,12 @@ $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc: $(2)/sdc.inputs
 	$$(call run_stage,CORE_PERIOD_PS=$(GRADE_PERIOD.$(6)) CORNER=$(4) MACRO_LIBS='$(5)' INPUT_DB=$(2)/6_final.odb \
 		INPUT_SPEF=$(2)/6_final.spef BLOCK_SDC=constraints/$(1)_$(3).sdc OUTPUT_SDC=$$@ \
 		OUTPUT_SLACK=$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack $(HANDOFF_OPENROAD) $(FLOW_COMMON)/sdc_export.tcl,$(3) SDC at $(4) for $(6),$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).log)
-$(1)-sdc: $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
-PLAIN_SDC.$(1) += $(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
-SLACK.$(1) += $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack
+$(7)-sdc: $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
+PLAIN_SDC.$(7) += $(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc
+SLACK.$(7) += $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack
 endef
 
-$(TOP_BUILD)/sdc.inputs: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) $(SDC_HELPER) \
+$(TOP_BUILD)/sdc.inputs $(ECO_BUILD)/sdc.inputs: %/sdc.inputs: %/6_final.odb %/6_final.spef $(TOP_SDC) $(SDC_HELPER) \
 		$(foreach corner,$(SDC_CORNERS),$(TOP_VIEWS)/nx_slice_$(corner).lib) $(FLOW_COMMON)/settings.tcl \
 		$(FLOW_COMMON)/sdc_export.tcl FORCE
 	$(content_stamp)
@@ -124,8 +133,9 @@ $(SLICE_DIR)/sdc.inputs: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef \
 		$(FLOW_COMMON)/sdc_export.tcl FORCE
 	$(content_stamp)
 
-$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(TOP_VIEWS)/nx_slice_$(corner).lib,$(grade))))))
-$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(TOP_VIEWS)/nx_slice_$(corner).lib,$(grade),fathom_nx)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,fathom_nx,$(ECO_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(TOP_VIEWS)/nx_slice_$(corner).lib,$(grade),fathom_nx_eco)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call plain_sdc,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade),nx_slice)))))
 
 # PLAIN SDC CHECK
 # Each hand-off SDC is read by OpenSTA on the hand-off netlist, parasitics and Liberty of its level, and must read
@@ -133,8 +143,8 @@ $(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_C
 define sdc_check
 $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check: $(2)/sdc_check.inputs
 	@rm -f $$@
-	$$(call run_stage,CORNER=$(4) MODE=$(3) DESIGN=$(1) MACRO_LIBS='$(5)' NETLIST=$(HANDOFF)/$(1)/$(1).v \
-		SPEF=$(HANDOFF)/$(1)/$(1).spef PLAIN_SDC=$(HANDOFF)/$(1)/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc \
+	$$(call run_stage,CORNER=$(4) MODE=$(3) DESIGN=$(1) MACRO_LIBS='$(5)' NETLIST=$(HANDOFF)/$(7)/$(1).v \
+		SPEF=$(HANDOFF)/$(7)/$(1).spef PLAIN_SDC=$(HANDOFF)/$(7)/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).sdc \
 		COMMITTED_SLACK=$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).slack OUTPUT_REPORT=$$@ \
 		sta -no_splash -exit $(FLOW_COMMON)/sdc_check.tcl,$(3) SDC check at $(4) for $(6),$(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check.log)
 SDC_CHECKS += $(2)/sdc/$(1)$(GRADE_SUFFIX.$(6))_$(3)_$(4).check
@@ -145,12 +155,19 @@ $(TOP_BUILD)/sdc_check.inputs: $(addprefix $(HANDOFF)/fathom_nx/,fathom_nx.v fat
 		$(FLOW_COMMON)/settings.tcl $(FLOW_COMMON)/sdc_check.tcl FORCE
 	$(content_stamp)
 
+$(ECO_BUILD)/sdc_check.inputs: $(addprefix $(HANDOFF)/fathom_nx_eco/,fathom_nx.v fathom_nx.spef \
+		$(PLAIN_SDC.fathom_nx_eco)) $(SLACK.fathom_nx_eco) \
+		$(foreach corner,$(SDC_CORNERS),$(HANDOFF)/nx_slice/nx_slice_$(corner).lib) $(FLOW_COMMON)/settings.tcl \
+		$(FLOW_COMMON)/sdc_check.tcl FORCE
+	$(content_stamp)
+
 $(SLICE_DIR)/sdc_check.inputs: $(addprefix $(HANDOFF)/nx_slice/,nx_slice.v nx_slice.spef $(PLAIN_SDC.nx_slice)) \
 		$(SLACK.nx_slice) $(FLOW_COMMON)/settings.tcl $(FLOW_COMMON)/sdc_check.tcl FORCE
 	$(content_stamp)
 
-$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(HANDOFF)/nx_slice/nx_slice_$(corner).lib,$(grade))))))
-$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,fathom_nx,$(TOP_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(HANDOFF)/nx_slice/nx_slice_$(corner).lib,$(grade),fathom_nx)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,fathom_nx,$(ECO_BUILD),$(mode),$(corner),$(TOP_SRAM_LIBS) $(HANDOFF)/nx_slice/nx_slice_$(corner).lib,$(grade),fathom_nx_eco)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,nx_slice,$(SLICE_DIR),$(mode),$(corner),$(SLICE_SRAM_LIBS),$(grade),nx_slice)))))
 
 # COPIES
 # Each entry gives the name in the hand-off, its source, and for the manifest the stage or file that made it, which
@@ -167,19 +184,31 @@ endef
 define handoff_view
 HANDOFF_VIEWS += $(1)
 MADE_BY.$(1) := $(2)
-CHIP_READS.$(1) := yes
+CHIP_READS.$(1) := $(if $(3),$(3),yes)
 endef
 
-$(eval $(call handoff_copy,fathom_nx/fathom_nx.gds,$(TOP_BUILD)/6_final.gds,stage fathom_nx-gds (def2stream.py and flow/common/sram_cells.py)))
-$(eval $(call handoff_copy,fathom_nx/fathom_nx.lef,$(TOP_VIEWS)/fathom_nx.lef,stage fathom_nx-abstract (flow/fathom_nx/abstract.tcl)))
-$(foreach corner,slow typical fast,$(eval $(call handoff_view,fathom_nx/fathom_nx_$(corner).lib,stage fathom_nx-liberty (flow/fathom_nx/liberty.tcl CORNER=$(corner)) then flow/common/liberty_supplies.tcl)))
-$(eval $(call handoff_copy,fathom_nx/fathom_nx.v,$(TOP_BUILD)/6_final.v,stage fathom_nx-final (flow/fathom_nx/final.tcl)))
-$(eval $(call handoff_copy,fathom_nx/fathom_nx_pg.v,$(TOP_BUILD)/6_final_pg.v,stage fathom_nx-netlist-pg (flow/common/netlist.tcl)))
-$(eval $(call handoff_copy,fathom_nx/fathom_nx.spef,$(TOP_BUILD)/6_final.spef,stage fathom_nx-final (flow/fathom_nx/final.tcl)))
-$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,fathom_nx/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,$(TOP_BUILD)/sdc/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,stage fathom_nx-sdc (flow/common/sdc_export.tcl on constraints/fathom_nx_$(mode).sdc CORNER=$(corner) CORE_PERIOD_PS=$(GRADE_PERIOD.$(grade))))))))
-$(foreach mode,$(TOP_MODES),$(eval $(call handoff_copy,fathom_nx/committed/fathom_nx_$(mode).sdc,constraints/fathom_nx_$(mode).sdc,committed constraints/fathom_nx_$(mode).sdc,no)))
-$(eval $(call handoff_copy,fathom_nx/fathom_nx.upf,upf/fathom_nx.upf,committed upf/fathom_nx.upf))
-$(eval $(call handoff_copy,fathom_nx/bumps.csv,$(TOP_FLOW)/bumps.csv,committed; generated by flow/fathom_nx/bumps.tcl (make fathom_nx-bumps)))
+# Release 1.3's top is the ECO's, so chip integration reads the ECO's top views and not those of release 1.2's top,
+# which stay in the hand-off beside them.
+TOP_VIEW_NAMES := fathom_nx fathom_nx_eco
+BUILD.fathom_nx := $(TOP_BUILD)
+BUILD.fathom_nx_eco := $(ECO_BUILD)
+READS.fathom_nx := no
+READS.fathom_nx_eco := yes
+MADE_NETLIST.fathom_nx := stage fathom_nx-final (flow/fathom_nx/final.tcl)
+MADE_NETLIST.fathom_nx_eco := stage fathom_nx_eco-final (flow/fathom_nx/eco_metal.tcl)
+MADE_SPEF.fathom_nx := stage fathom_nx-final (flow/fathom_nx/final.tcl)
+MADE_SPEF.fathom_nx_eco := stage fathom_nx_eco-gds (flow/fathom_nx/extract.tcl)
+
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx.gds,$(BUILD.$(top))/6_final.gds,stage $(top)-gds (def2stream.py and flow/common/sram_cells.py),$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx.lef,$(BUILD.$(top))/views/fathom_nx.lef,stage $(top)-abstract (flow/fathom_nx/abstract.tcl),$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(foreach corner,slow typical fast,$(eval $(call handoff_view,$(top)/fathom_nx_$(corner).lib,stage $(top)-liberty (flow/fathom_nx/liberty.tcl CORNER=$(corner)) then flow/common/liberty_supplies.tcl,$(READS.$(top))))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx.v,$(BUILD.$(top))/6_final.v,$(MADE_NETLIST.$(top)),$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx_pg.v,$(BUILD.$(top))/6_final_pg.v,stage $(top)-netlist-pg (flow/common/netlist.tcl),$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx.spef,$(BUILD.$(top))/6_final.spef,$(MADE_SPEF.$(top)),$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_copy,$(top)/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,$(BUILD.$(top))/sdc/fathom_nx$(GRADE_SUFFIX.$(grade))_$(mode)_$(corner).sdc,stage $(top)-sdc (flow/common/sdc_export.tcl on constraints/fathom_nx_$(mode).sdc CORNER=$(corner) CORE_PERIOD_PS=$(GRADE_PERIOD.$(grade))),$(READS.$(top)))))))))
+$(foreach top,$(TOP_VIEW_NAMES),$(foreach mode,$(TOP_MODES),$(eval $(call handoff_copy,$(top)/committed/fathom_nx_$(mode).sdc,constraints/fathom_nx_$(mode).sdc,committed constraints/fathom_nx_$(mode).sdc,no))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/fathom_nx.upf,upf/fathom_nx.upf,committed upf/fathom_nx.upf,$(READS.$(top)))))
+$(foreach top,$(TOP_VIEW_NAMES),$(eval $(call handoff_copy,$(top)/bumps.csv,$(TOP_FLOW)/bumps.csv,committed; generated by flow/fathom_nx/bumps.tcl (make fathom_nx-bumps),$(READS.$(top)))))
 
 $(eval $(call handoff_copy,nx_slice/nx_slice.gds,$(SLICE_DIR)/6_final.gds,stage nx_slice-gds (def2stream.py and flow/common/sram_cells.py)))
 $(eval $(call handoff_copy,nx_slice/nx_slice.lef,$(TOP_VIEWS)/nx_slice.lef,stage nx_slice-views (flow/common/views.tcl) as copied for the top by flow/fathom_nx/slice_views.py))
@@ -211,7 +240,7 @@ $(HANDOFF)/MANIFEST.tsv: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(SDC_CHECKS)
 	      '$(MADE_BY.$(view))' $(CHIP_READS.$(view)) $$commit $$tree &&) true; } > $@.new
 	@mv $@.new $@
 
-handoff: nx_slice-gds nx_slice-views fathom_nx-gds $(HANDOFF)/MANIFEST.tsv
+handoff: nx_slice-gds nx_slice-views fathom_nx-gds fathom_nx_eco-gds $(HANDOFF)/MANIFEST.tsv
 	@cut -f1,2,4,5 $(HANDOFF)/MANIFEST.tsv | column -t -s $$'\t'
 	@tail -1 $(HANDOFF)/MANIFEST.tsv | cut -f6,7 | sed 's/^/commit /; s/\t/, tree /'
 	@cat $(SDC_CHECKS)
