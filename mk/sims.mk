@@ -78,13 +78,15 @@ scan-shift: sims-netlists
 # FOUR-STATE RESET CHECK
 # Icarus cannot index a packed two-dimensional array with a loop variable, which nx_fire_merge does, so that one
 # module is elaborated by Yosys without optimization and the rest of the RTL is read as written.
-XCHECK_RTL := rtl/nx_pkg.sv $(filter-out rtl/nx_pkg.sv rtl/nx_fire_merge.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_SRC ?= rtl
+XCHECK_RTL := $(XCHECK_SRC)/nx_pkg.sv \
+	$(filter-out $(XCHECK_SRC)/nx_pkg.sv $(XCHECK_SRC)/nx_fire_merge.sv,$(sort $(wildcard $(XCHECK_SRC)/*.sv)))
 XCHECK_CELLS := $(SIMS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 define xcheck_build
 	@mkdir -p $(SIMS_DIR)
-	yosys -q -l $(SIMS_DIR)/xcheck_merge.log -p "read_slang --top nx_fire_merge rtl/nx_pkg.sv rtl/nx_fire_merge.sv; \
-	  proc; opt_clean; write_verilog -noattr $(SIMS_DIR)/nx_fire_merge.v"
+	yosys -q -l $(SIMS_DIR)/xcheck_merge.log -p "read_slang --top nx_fire_merge $(XCHECK_SRC)/nx_pkg.sv \
+	  $(XCHECK_SRC)/nx_fire_merge.sv; proc; opt_clean; write_verilog -noattr $(SIMS_DIR)/nx_fire_merge.v"
 	$(SIMS_IVERILOG) -s xcheck_tb -o $(1) $(SIMS_BENCH)/xcheck_tb.sv $(2) $(SIMS_DIR)/nx_fire_merge.v \
 	  $(SIMS_MACROS) $(XCHECK_CELLS) > $(1).log 2>&1 || { grep -v 'sorry' $(1).log | tail -20; exit 1; }
 endef
