@@ -328,7 +328,9 @@ of the commit that last changed this table, and passed.
      - bench and gate simulation of fathom_nx_eco, and its mutants.
        ``make formal`` (queue_full) for the set-over-clear priority, which the
        bench cannot see
-     - open
+     - passed (release 1.3 clean build: 12 of 12 runs, 24 of 24 gate runs on
+       the synthesized and final netlists, mutants 28 of 30 and 20 of 20; the
+       bench fails on the unpatched RTL)
    * - E3
      - Spares at 2% of the cells push the slice out of its utilization band. It
        reads 55.3% against 53% with a 3-point band, and 22 to 24 clusters reach

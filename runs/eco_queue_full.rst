@@ -260,6 +260,16 @@ Slice arrivals against the top's registers were -21.8 to +0.8 ps at SS and -5.2 
 The scan run shows that the flag is on no chain and the chains of the base are whole, and the power-cycle run
 checks the connected flop like any other.
 
+Repeats and the release build
+-----------------------------
+
+The stage ran three times on release 1.2's routed top, and the three ``6_final.odb`` files are byte-identical: on
+the working build, on a copy of it after the DRT-1231 fallback moved into ``flow/fathom_nx/eco_route.tcl``
+(commit ff3af6a, which rebuilt the base's own ECO stage byte-identical as well), and in the clean clone of release
+1.3 at commit e7ba812. There ``make signoff`` built the base and then the ECO, and ``make signoff-eco`` also ran
+the four-state reset check on the patched RTL (``make xcheck XCHECK_SRC=build/eco/src/rtl``, XCHECK PASS, 323
+samples, no unknown). The release record is in ``runs/release.rst``.
+
 What failed on the way
 ----------------------
 
@@ -311,11 +321,7 @@ Checks made to fail
 Not run
 -------
 
-- A second run of the stage on release 1.2, to show that it repeats. The copy with open supply pins routed to the
-  same wires.
 - ``make slvt-share``, ``utilization`` and ``latency`` on the ECO. The ECO adds no cell, and the testbench of
   revision 1.3 runs in the sign-off bench and gatesim checks.
 - The HB4xp67 cells of cluster 10, which could take back the hold margin of the new crossing path. The path meets
   the 40 ps contract without them.
-- A whole ``make signoff`` from a clean checkout, which now ends with the ECO. Its last step, ``make signoff-eco``,
-  ran on this build.

@@ -115,6 +115,9 @@ Not run
 =======
 
 * Gate-level runs of the ECO bench, equivalence and every layout check, which
-  need the metal-only stage's database.
+  need the metal-only stage's database. They ran later with the stage and passed
+  in the clean build of release 1.3 (``runs/release.rst``).
 * Coverage and mutants of fathom_nx_eco_1ghz, which reads the same RTL and bench.
-* No proof covers the flag's priority.
+  The clean build of release 1.3 ran them, with the same figures as above.
+* No proof covered the flag's priority here. The proof of ``make formal``
+  (review row Q2) was added after these runs.

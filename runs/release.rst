@@ -1,6 +1,124 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit e7ba812. It is release 1.2 with the metal-only ECO of the top that adds ERROR.queue_full
+(``runs/eco_queue_full.rst``). RTL, testbench, macros and constraints are release 1.2's (``git diff 6ed5892 e7ba812
+-- rtl tb macros constraints`` is empty), and the ECO's RTL, model and testbench change is applied from eco/ to a
+copy. Since release 1.2 the flow gained ``make signoff-eco``, which ``make signoff`` now calls last, the hand-off
+rules for the ECO's top, the four-state reset check on the patched RTL, and the DRT-1231 fallback of both ECO
+stages in one file (``flow/fathom_nx/eco_route.tcl``). No command of the base's flow changed.
+
+Clean build
+~~~~~~~~~~~
+
+The repository was cloned at e7ba812 into a new folder, with the locked files beside it, and ``make signoff
+THREADS=14`` built both levels and the ECO into an empty build folder and ran every check. Both levels' final
+databases came out byte-identical to those of release 1.2's clean build, and their GDS files differ from those only
+in the time stamps of the library and cell records. The ECO's database is byte-identical to those of the two
+earlier runs of the stage. The run gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    TOTAL fathom_nx: 62 pass, 0 fail, 0 note                (floorplan check)
+    POWERCYCLE PASS, SCAN PASS (slice and top chains), XCHECK PASS
+    TOTAL flat-timing: 47 passed, 0 failed
+    TOTAL slvt-share: 2 passed, 0 failed
+    TOTAL utilization: 4 passed, 0 failed
+    TOTAL clock-report: 2 passed, 0 failed
+    TOTAL latency: 6 passed, 0 failed
+    TOTAL spares: 6 passed, 0 failed
+    SIGNOFF PASS nx_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    TOTAL flat-timing-1ghz: 47 passed, 0 failed
+    TOTAL slvt-share-1ghz: 2 passed, 0 failed
+    TOTAL utilization-1ghz: 4 passed, 0 failed
+    TOTAL clock-report-1ghz: 2 passed, 0 failed
+    TOTAL latency-1ghz: 6 passed, 0 failed
+    TOTAL spares-1ghz: 6 passed, 0 failed
+    eco_metal: 23 spares connected, 51 nets changed, 28 of them had wires
+    SIGNOFF PASS fathom_nx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_eco_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+    POWERCYCLE PASS, SCAN PASS (slice and top chains), XCHECK PASS   (ECO netlist, patched RTL)
+    TOTAL flat-timing: 47 passed, 0 failed                   (ECO, 850 MHz)
+    TOTAL clock-report: 2 passed, 0 failed
+    TOTAL spares: 7 passed, 0 failed
+    TOTAL flat-timing-1ghz: 47 passed, 0 failed              (ECO, 1 GHz)
+    TOTAL clock-report-1ghz: 2 passed, 0 failed
+    TOTAL spares-1ghz: 7 passed, 0 failed
+
+The run ended with exit 0 after 6,395 s, builds included. The lock check passed in every configuration, and
+every recorded figure of the six configurations equals its row in ``runs/signoff.csv``.
+
+``signoff run --release`` then passed on all six configurations in the same clone:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nx_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_eco_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` in the same clone built 85 views: those of release 1.2 and, under ``fathom_nx_eco``, the ECO's top
+with the plain SDC of both grades, each read back against the committed constraints with equal slacks (48
+read-backs), and a manifest naming e7ba812 with a clean tree. The ECO's abstract equals release 1.2's top
+abstract. The whole sequence ended after 9,523 s.
+
+The crossing slacks were timed again on the clean clone's ECO sign-off runs, with their parasitics and the
+committed func SDC: cfg_clk to core_clk setup +206.8 ps (850 MHz) and +30.8 ps (1 GHz), hold +4.9 ps at FF
+(request_control_select[2] into the flag), core_clk to cfg_clk setup +574.5 and +398.5 ps, hold +32.6 ps. These are
+the figures of ``runs/eco_queue_full.rst``.
+
+``scripts/path_report.py`` wrote the worst-path excerpts of the ECO's top from the clean clone's runs
+(``runs/fathom_nx_eco_paths.txt`` and ``runs/fathom_nx_eco_1ghz_paths.txt``). Run on the same clone, it wrote the
+four excerpts of release 1.2 unchanged.
+
+Figures
+~~~~~~~
+
+Release 1.3's slice is release 1.2's, with the figures given below for release 1.2. The ECO's top against
+release 1.2's top, from the clean clone's sign-off runs (worst slack of each mode, setup at SS and hold at FF):
+
+.. list-table:: Release 1.3, the ECO's top
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+   * - Setup, func, SS
+     - +120.7 ps (base +121.1)
+     - +7.5 ps (base +7.8)
+   * - Setup, xoff, SS
+     - +201.1 ps (base +201.1)
+     - +32.8 ps (base +32.9)
+   * - Setup, shift, SS
+     - +1,055.2 ps
+     - +879.2 ps
+   * - Hold, every mode, FF
+     - +3.2 ps (base +3.5)
+     - +3.2 ps (base +3.5)
+   * - Drop VDD, VDD_X, VSS
+     - 1.398%, 1.186%, 1.491%
+     - 1.640%, 1.391%, 1.749%
+   * - Power, TT
+     - 99.78 mW
+     - 117.05 mW (base 117.04)
+   * - Cells added, removed, resized, moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 63
+     - 63
+
+``make formal formal-selftest`` passed in the same clone in 38 s: the four proofs, the ECO's queue_full among
+them, and each proof's failing case. ``make model`` was not run, since no protocol changed.
+
 Release 1.2
 -----------
 

@@ -650,3 +650,13 @@ is named in the last column.
      - 0
      - 1,516 um2
      - eco_queue_full
+   * - fathom_nx_eco
+     - release 1.3, clean clone (e7ba812), on release 1.2's top rebuilt byte-identical
+     - metal-only stage, sign-off of both grades
+     - +120.7 (850 MHz), +7.5 (1 GHz)
+     - 0
+     - +3.2
+     - n/a
+     - 0
+     - 1,516 um2
+     - release

@@ -10,7 +10,8 @@ which take them as their credits allow.
 The block has two levels. The slice (`nx_slice`) is hardened once and placed four times on the switched
 rail VDD_X. The top (`fathom_nx`) stays on VDD and holds the fire merge, dispatch table, ready queues,
 AXI4-Lite configuration, power sequencer and the clamps on every slice output. One layout of each level
-serves both grades: the flow builds it at 1 GHz, and each grade signs it off with its own period.
+serves both grades: the flow builds it at 1 GHz, and each grade signs it off with its own period. The table
+gives release 1.3, whose top is release 1.2's with a metal-only ECO (`fathom_nx_eco`).
 
 ![Routed top level](runs/fathom_nx_route.png)
 
@@ -23,31 +24,50 @@ serves both grades: the flow builds it at 1 GHz, and each grade signs it off wit
 | Dispatch after completing token, without contention | 9 to 14 cycles | 11 in 512 of 512 | 11 | `make latency`, sign-off goals |
 | Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 | +95.5 ps | +29.5 ps | sign-off of each grade |
 | Slice hold slack, FF | >= 0 | +7.4 ps | +7.4 ps | sign-off of each grade |
-| Top setup slack, SS | >= 0 | +121.1 ps (func), +201.1 ps (xoff), +1,055.2 ps (shift) | +7.8 ps (func), +32.9 ps (xoff), +879.2 ps (shift) | sign-off of each grade |
-| Top hold slack, every mode, FF | >= 0 | +3.5 ps | +3.5 ps | sign-off of each grade |
-| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | setup +208.8 ps, hold +10.3 ps | setup +32.8 ps, hold +10.3 ps | crossing paths with sign-off parasitics |
-| Flat timing across both levels | >= 0, slice clock arrival within 30 ps of the top's | setup +111.9 ps, hold +1.7 ps, arrival -21.8 to +0.8 ps (SS) and -5.2 to +12.4 ps (FF) | setup +7.8 ps, hold +1.7 ps, arrival as at 850 MHz | `make flat-timing` |
+| Top setup slack, SS | >= 0 | +120.7 ps (func), +201.1 ps (xoff), +1,055.2 ps (shift) | +7.5 ps (func), +32.8 ps (xoff), +879.2 ps (shift) | sign-off of fathom_nx_eco at each grade |
+| Top hold slack, every mode, FF | >= 0 | +3.2 ps | +3.2 ps | sign-off of fathom_nx_eco at each grade |
+| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip | setup +206.8 ps, hold +4.9 ps | setup +30.8 ps, hold +4.9 ps | crossing paths with the ECO's sign-off parasitics |
+| Flat timing across both levels | >= 0, slice clock arrival within 30 ps of the top's | setup +111.6 ps, hold +1.6 ps, arrival -21.8 to +0.8 ps (SS) and -5.2 to +12.4 ps (FF) | setup +7.5 ps, hold +1.6 ps, arrival as at 850 MHz | `make flat-timing` on the ECO's top |
 | Static IR drop, slice | <= 0.5% | 0.39% | 0.46% | sign-off of each grade |
-| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.40%, 1.19%, 1.49% | 1.64%, 1.39%, 1.75% | sign-off of each grade |
+| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% | 1.40%, 1.19%, 1.49% | 1.64%, 1.39%, 1.75% | sign-off of fathom_nx_eco at each grade |
 | Power at the workload, TT | none | slice 18.7 mW, top 99.8 mW | slice 21.9 mW, top 117.0 mW | sign-off power |
 | Slice utilization | 53% | outline drawn at 53%; the final layout reads 55.8% after repair, hold buffers and spare cells | same layout | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
-| Spare cells | every flip-flop within 20 um of a cluster | slice 8 clusters, 104 cells, largest distance 18.31 um, top 16 clusters, 214 cells, largest distance 19.07 um | same layout | `make spares` |
+| Spare cells | every flip-flop within 20 um of a cluster | slice 8 clusters, 104 cells, largest distance 18.31 um, top 16 clusters, 214 cells, largest distance 19.07 um, 23 of them wired by the ECO | same layout | `make spares` |
 | SLVT share | <= 28% per level | slice 0.2%, top 0.0% | same layout | `make slvt-share` |
 | Slice cells | at most 27,000 (twice the first synthesis) | 13,337 synthesized | same | sign-off of nx_slice |
-| Top cells | at most 15,000 (twice the first synthesis) | 7,755 synthesized | same | sign-off of fathom_nx |
+| Top cells | at most 15,000 (twice the first synthesis) | 7,755 synthesized, 7,754 from the ECO's patched RTL | same | sign-off of fathom_nx and fathom_nx_eco |
 | Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | same | sign-off of nx_slice |
 | Top outline, fixed at RTL freeze | at most 40,604.7 um2 (164.538 x 246.780 um) | 40,604.69 um2 | same | sign-off of fathom_nx |
-| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100%; slice 93%, 90% | same | sign-off of each level |
-| Coverage, lines and branches | >= 90% | top 100%, 98.0%; slice 100%, 100% | same | sign-off of each level |
+| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100% (93%, 100% on the patched RTL); slice 93%, 90% | same | sign-off of each level and of fathom_nx_eco |
+| Coverage, lines and branches | >= 90% | top 100%, 98.0% (the same on the patched RTL); slice 100%, 100% | same | sign-off of each level and of fathom_nx_eco |
 | DRC and LVS, both levels | no marker, no fault | none | none | sign-off of each level |
-| Power-cycle simulation on the final netlist | no unknown at top flops or outputs | pass (11 switch-offs, 0 unknown samples) | same netlist | `make powercycle` |
-| Scan shift through every chain | pattern out after chain length | pass, 7 chains | same netlist | `make scan-shift` |
-| Four-state reset simulation | no unknown control output | pass | same RTL | `make xcheck` |
+| Power-cycle simulation on the final netlist | no unknown at top flops or outputs | pass on release 1.2's and the ECO's netlists (11 switch-offs, 0 unknown samples) | same netlist | `make powercycle` |
+| Scan shift through every chain | pattern out after chain length | pass, 7 chains, on both netlists | same netlist | `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the patched RTL | same RTL | `make xcheck` |
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review table
 in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the protocol models in
 `doc/models.rst`.
+
+## Release 1.3
+
+Release 1.3 is commit e7ba812, and both grades are signed off at both levels. It is release 1.2 with a metal-only
+ECO of the top that adds ERROR.queue_full (*Fathom-NX Ports and Registers*, section Revision 1.3). The ECO wires
+23 spare cells from six clusters of release 1.2's routed top with new metal. No cell is added, moved or removed,
+63 nets are rerouted, and M8 and M9 are unchanged (`runs/eco_queue_full.rst`). The frozen RTL, testbench and flow
+stay release 1.2's. The RTL, reference model and testbench change is a pair of patches in eco/ that make applies
+to a copy (`runs/eco_testbench.rst`), and the configurations `fathom_nx_eco` and `fathom_nx_eco_1ghz` judge the
+ECO's top with a frozen table against release 1.2's. The crossing then tolerates 44.9 ps of clock offset against
+the 40 ps contract (*Fathom-NX Integration Notes*, section Clocks).
+
+A clean clone at e7ba812, with the locked files beside it, ran `make signoff THREADS=14` into an empty build
+folder. It rebuilt release 1.2's layouts byte-identical to those of release 1.2's clean build, applied the ECO, and
+gave SIGNOFF PASS for nx_slice, fathom_nx, nx_slice_1ghz, fathom_nx_1ghz, fathom_nx_eco and fathom_nx_eco_1ghz,
+the lock check included, with every project check passing at both grades on both tops. `signoff run --release`
+passed on all six configurations, and `make handoff` built the views of both grades, with the ECO's top under
+`build/handoff/fathom_nx_eco` (*Fathom-NX Integration Notes*, section Hand-off views). The records are in
+`runs/release.rst`. Release 1.2's own top figures are given there too.
 
 ## Release 1.2
 
@@ -55,22 +75,12 @@ Release 1.2 is commit 6ed5892, and both grades are signed off at both levels. It
 cells in both levels for a metal-only change (`runs/spares.rst`), two M5 straps beside the queue register files
 that take the top's VSS drop at 1 GHz from 1.89% to 1.75% (`runs/top_vss_drop.rst`), the top's tree balanced on
 the slices' estimated arrival without the 8 ps allowance of release 1.1, and a repeater on the buffered scan_mode
-net. The RTL and the testbench are release 1.1.1's (`git diff a686118 -- rtl tb` is empty). The figures above
-come from a clean clone of the repository at 6ed5892, with the locked files beside it, which built both levels
-into an empty build folder and ran `make signoff THREADS=14`: SIGNOFF PASS for nx_slice, fathom_nx,
+net. The RTL and the testbench are release 1.1.1's (`git diff a686118 -- rtl tb` is empty). A clean clone of the
+repository at 6ed5892, with the locked files beside it, built both levels into an empty build folder and ran
+`make signoff THREADS=14`: SIGNOFF PASS for nx_slice, fathom_nx,
 nx_slice_1ghz and fathom_nx_1ghz, the lock check included, and every project check passing at both grades.
 `signoff run --release` passed on all four configurations and `make handoff` built the views of both grades in
 the same clone. The records are in `runs/release.rst`.
-
-Release 1.3, the metal-only ECO that adds ERROR.queue_full (*Fathom-NX Ports and Registers*, section Revision
-1.3), is not signed off yet. Its RTL and testbench patches, proof, review and layout stage are in the repository
-(`runs/eco_testbench.rst`, `runs/eco_queue_full.rst`). On the working build of release 1.2, whose databases
-equal the clean clone's, `fathom_nx_eco` and `fathom_nx_eco_1ghz` reach SIGNOFF PASS (setup +120.7 ps and
-+7.5 ps, hold +3.2 ps, no cell added or moved, 63 nets rerouted), and the power-cycle, scan-shift, flat timing,
-clock and spare checks pass on the ECO's netlist. The crossing then tolerates 44.9 ps against the 40 ps contract
-(`runs/eco_queue_full.rst`). `make signoff` does not build the ECO yet, and no clean clone, release run or
-hand-off of the ECO's views has been made, so release 1.3 is open. Commits after 6ed5892 add that work and
-records, and leave the flow of both levels as release 1.2 has it.
 
 ## Release 1.1.1
 
@@ -114,10 +124,12 @@ of the cfg_clk to core_clk crossing (*Fathom-NX Integration Notes*, section Cloc
 
 ## What stays open
 
-- Release 1.3 (the ECO) is open: see the section Release 1.2 and `runs/eco_queue_full.rst`.
-- Margins are thin in places: the slice's hold +7.4 ps and the top's +3.5 ps, the top's setup at 1 GHz +7.8 ps,
-  flat hold +1.7 ps at FF, the slice's drop at 1 GHz 0.46% against 0.5%, the slice's utilization 55.8% against the
-  band's 56%, and the cfg_clk to core_clk crossing, which holds +10.3 ps of hold over the 40 ps offset.
+- Margins are thin in places: the slice's hold +7.4 ps and the top's +3.2 ps, the top's setup at 1 GHz +7.5 ps,
+  flat hold +1.6 ps at FF, the slice's drop at 1 GHz 0.46% against 0.5%, the slice's utilization 55.8% against the
+  band's 56%, and the cfg_clk to core_clk crossing, which holds +4.9 ps of hold over the 40 ps offset with the ECO
+  (request_control_select[2] into the new flag register at FF).
+- The HB4xp67 cells of the top's clusters beside the configuration logic are not used. Wired ahead of the flag,
+  they could take back the crossing's hold margin, which meets the contract without them.
 - The top's clock balance moves in steps of about 24 ps, and the slices' arrival against the top's depends on
   how the router lays the trunk to the southern slices. Release 1.2 reads the slices -21.8 to +0.8 ps from the
   top at SS and -5.2 to +12.4 ps at FF, against the 30 ps bound (`runs/flat_timing_clock.rst`).
@@ -146,15 +158,15 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs rumur, which CI d
 |---|---|
 | `make test` | the CI test (about 9 minutes): lint, `signoff run --only lock,design,bench,coverage,mutants` on both levels, `--only lock,design,bench` on the ECO's patched copy, the slice through placement, `signoff run --early` on both levels and both grades, and the floorplan check |
 | `make nx_slice-gds`, `make fathom_nx-gds` | each level to GDS, one database per stage under `build/` |
-| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade, and then the metal-only ECO of release 1.3 built on that top, signed off at both grades and checked by the same scripts (`make signoff-eco`, about an hour more) |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command on each and the project's own checks, for the 850 MHz grade and then the 1 GHz grade, and then the metal-only ECO of release 1.3 built on that top, signed off at both grades and checked by the same scripts, the four-state reset check on the patched RTL (`make signoff-eco`, about an hour more) |
 | `make formal` | the proofs of the head result's queue-full bit, of the configuration decode registers, of the tok_ready clamps' isolation registers and, on the ECO's patched copy, of ERROR.queue_full (SymbiYosys, outside CI) |
-| `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, the SDC of each grade, UPF and the bump table |
+| `make handoff` | the hand-off views under `build/handoff` with their manifest: GDS, LEF, Liberty, netlists, SPEF, the SDC of each grade, UPF and the bump table, for the slice, release 1.2's top and the ECO's top |
 | `make nx_slice-views` | the slice's LEF and Liberty views for the top, and its mean clock arrival for each edge at its clock pin |
 | `make sim` | every testbench run |
 | `make powercycle scan-shift xcheck` | the netlist simulations |
 | `make flat-timing slvt-share utilization clock-report latency spares` | the targets that the sign-off command does not measure |
 | `make spare-pictures` | each level's spare clusters drawn from its final DEF into runs/ |
-| `make path-reports` | the worst-path excerpts of both levels and both grades from the last sign-off runs into runs/ |
+| `make path-reports` | the worst-path excerpts of both levels, both grades and the ECO's top from the last sign-off runs into runs/ |
 | `make model` | the Murphi models |
 | `make eco-src` | a copy of rtl/, tb/ and macros/ under `build/eco/src` with every patch in eco/ applied in name order |
 | `make fathom_nx_eco-synth` | the patched copy through the top's own synthesis and scan steps into `build/fathom_nx_eco/1_synth.v` |
