@@ -117,7 +117,9 @@ release 1.2's top, from the clean clone's sign-off runs (worst slack of each mod
      - 63
 
 ``make formal formal-selftest`` passed in the same clone in 38 s: the four proofs, the ECO's queue_full among
-them, and each proof's failing case. ``make model`` was not run, since no protocol changed.
+them, and each proof's failing case. ``make model`` was not run, since no protocol changed. The CI test (``.ci/run``
+with an empty HOME) passed in 367 s in a clone at commit 239a896, which adds these records to e7ba812 and the
+ECO's configurations to ``make path-reports``.
 
 Release 1.2
 -----------
