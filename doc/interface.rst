@@ -586,6 +586,9 @@ Mask write and tokens to one partition
   fire or slot error was already visible in FIRES or SLOT_ERRORS before the
   write was taken saw the old one. For any other token the order is free. A mask
   write never changes an arrival word and never fires a partition by itself.
+  When the arrival word of a partition and epoch already holds every bit of the
+  new mask, the next token of that partition and epoch whose slot is in the new
+  mask fires it, counts in FIRES and not in SLOT_ERRORS, and clears the word.
 
 Dispatch-table configuration and lookups
   A waiting configuration access gets the next table cycle and lookups skip it.

@@ -6,7 +6,7 @@ Fathom-NX is the inbound cross-chip net exchange of an emulation chip. Nets that
 cross chips arrive as tokens on four link ports. For every token the block writes
 the net value to the compute array's net memory at a fixed latency, sets the
 token's slot bit in its partition's arrival word, and fires the partition when
-the arrival word equals the partition's expected-input mask. Fired partitions are
+the arrival word holds the partition's expected-input mask. Fired partitions are
 looked up in a dispatch table and queued for one of 16 compute engines, which take
 them as their credits allow.
 
@@ -123,13 +123,15 @@ Scoreboard
 The scoreboard works on tags, not on values. When the head of the skid buffer is
 read at edge s (s is 2 without a stall), the merge runs through cycles s to s+1.
 
-* The new word is the read data of arrival[epoch] with the slot bit set. When the
-  previous merge wrote the same partition and epoch, the word written at edge s
-  replaces the read data (a one-deep bypass).
-* A slot error is raised when the slot bit is outside the mask or already set.
-  The word written back is then the old word.
-* The partition fires when the new word equals the mask and the mask is not zero.
-* The data written at edge s+1 is zero on a fire and the new word otherwise.
+* The new word is the read data of arrival[epoch] with the slot bit set when the
+  slot is in the mask. When the previous merge wrote the same partition and
+  epoch, the word written at edge s replaces the read data (a one-deep bypass).
+* The partition fires when the slot is in the mask and the new word holds every
+  bit of the mask. The fire writes zero at edge s+1.
+* Any other token whose slot is outside the mask or already set is a slot error,
+  and the old word is written back. A zero mask therefore makes every token a
+  slot error.
+* Every other token writes the new word.
 
 The fire register is loaded at edge s+1 and the fire enters the fired-partition
 buffer at edge s+2. Back-to-back tokens to one partition therefore merge without
@@ -137,8 +139,12 @@ a stall, including a token that follows a fire of its own partition.
 
 The mask SRAM is single-port. A configuration access takes it at its own edge and
 the skid head's read waits one cycle. A mask write does not re-evaluate any
-arrival word, so a partition whose arrival word already equals a new mask fires
-only on its next token.
+arrival word. While the mask stays the same, a word holds only bits of the mask
+and never all of them, so the token that sets the last bit fires. After a mask
+write a word may already hold every bit of the new mask, or bits outside it. The
+next token of that partition and epoch whose slot is in the new mask then fires
+it and clears the word, and it is not a slot error even when its bit is already
+set.
 
 Skid buffer and ready
 ---------------------
@@ -360,7 +366,8 @@ Errors
    * - partition error (partition[8:7] differs from the port), parity good
      - as for a parity error
      - PARTITION_ERRORS
-   * - slot error (slot bit outside the mask, mask zero, or bit already set)
+   * - slot error (slot bit outside the mask, which includes a zero mask, or
+       already set in a word that does not hold every bit of the mask)
      - value write goes out, arrival word unchanged, no fire
      - SLOT_ERRORS
    * - credit pulse on an engine at 15 with no pick in that cycle

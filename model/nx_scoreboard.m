@@ -72,22 +72,22 @@ begin
   return (word >> k) % 2 = 1;
 end;
 
-function slot_error(word: Word; mask: Word; k: Slot): boolean;
-begin
-  return !has_slot(mask, k) | has_slot(word, k);
-end;
-
 function merged(word: Word; mask: Word; k: Slot): Word;
 begin
-  if slot_error(word, mask, k) then
+  if !has_slot(mask, k) | has_slot(word, k) then
     return word;
   end;
   return word + slot_bit(k);
 end;
 
+function covers(word: Word; mask: Word): boolean;
+begin
+  return forall j: Slot do !has_slot(mask, j) | has_slot(word, j) endforall;
+end;
+
 function fires(word: Word; mask: Word; k: Slot): boolean;
 begin
-  return !slot_error(word, mask, k) & merged(word, mask, k) = mask & mask != 0;
+  return has_slot(mask, k) & covers(merged(word, mask, k), mask);
 end;
 
 function merge_input(): Word;

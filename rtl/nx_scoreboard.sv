@@ -92,6 +92,7 @@ module nx_scoreboard
   logic [63:0] write_word;
   logic        slot_in_mask;
   logic        slot_already_set;
+  logic        mask_covered;
   logic        fire;
 
   assign old_word = ({64{select_bypass}} & bypass_word)
@@ -102,7 +103,11 @@ module nx_scoreboard
   assign slot_in_mask     = |(slot_bit & mask_read_data);
   assign slot_already_set = |(slot_bit & old_word);
   assign merged_word      = old_word | (slot_bit & mask_read_data);
-  assign fire             = merge_valid && slot_in_mask && !slot_already_set && (merged_word == mask_read_data);
+  assign mask_covered     = ((mask_read_data & ~merged_word) == '0);
+
+  // A mask write can leave the word holding every bit of the new mask, or more,
+  // so a word that covers the mask fires on any token inside the mask.
+  assign fire             = merge_valid && slot_in_mask && mask_covered;
   assign write_word       = (fire || clearing) ? '0 : merged_word;
 
   always_ff @(posedge clk) begin
@@ -162,7 +167,7 @@ module nx_scoreboard
       slot_error <= 1'b0;
     end else begin
       fire_valid <= fire;
-      slot_error <= merge_valid && (!slot_in_mask || slot_already_set);
+      slot_error <= merge_valid && !fire && (!slot_in_mask || slot_already_set);
     end
   end
 
