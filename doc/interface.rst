@@ -330,7 +330,8 @@ Credits
 credit[e] high at a sampled edge returns one credit to engine e. A bit that stays
 high for several edges returns one credit at each. The count saturates at 15, and
 a pulse that would pass 15 is dropped. Pulses are ignored while the core domain
-is in reset.
+is in reset. A pulse sampled at edge m is counted at edge m+1. It meets a pick or
+a credit write at edge m+1 in one cycle.
 
 AXI4-Lite
 ---------
@@ -338,7 +339,8 @@ AXI4-Lite
 * AW and W are taken together. AWREADY and WREADY rise together, only in a cycle
   in which AWVALID and WVALID are both high and no access is outstanding.
 * ARREADY rises only when ARVALID is high, no access is outstanding and no write
-  is presented in the same cycle.
+  is presented in the same cycle (AWVALID and WVALID both high). A read is taken
+  while AWVALID is high and WVALID is still low.
 * One access is outstanding at a time. No ready rises again until the B or R
   handshake completes.
 * BVALID or RVALID is sampled high within 8 cfg_clk edges of the edge that took
@@ -381,7 +383,8 @@ Registers
 =========
 
 Every register lives in the core_clk domain. Reserved bits read 0 and ignore
-writes. Reset values apply after core_rst_n, except where noted.
+writes. Bits 59:50 of a table entry are stored and read back as written, and
+never reach disp. Reset values apply after core_rst_n, except where noted.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +458,8 @@ Every other address gives DECERR.
    * - CTRL.force
      - 2
      - W1, reads 0
-     - writing 1 starts a forced power-down
+     - writing 1 starts a forced power-down. A write with power and force both
+       set powers down, and CTRL reads 0 afterwards.
    * - STATUS.state
      - 2:0
      - RO
@@ -613,7 +617,8 @@ Enqueue and dequeue of one engine
 Credit return and a pick
   A pulse and a pick of the same engine in one cycle leave the count unchanged,
   at 15 too. A pick needs a count of at least 1 at the previous edge, so a pulse
-  into a count of 0 makes the engine eligible one edge later.
+  sampled at edge m into a count of 0 allows a pick at edge m+2, with its
+  dispatch at sample m+4.
 
 Credit write against a pulse and a pick
   The write wins. The count becomes the written value and a pulse or pick in
@@ -640,9 +645,11 @@ Configuration reset during an AXI transfer
 Resets at the ports
 ===================
 
-Each reset reaches its logic at the third or fourth edge of its own clock after
-the pin changes, through two synchronizer flops. No port takes a transfer while
-the logic behind it is in reset.
+cfg_rst_n reaches its logic at the third or fourth cfg_clk edge after the pin
+changes, through two synchronizer flops. core_rst_n reaches the AXI interface in
+the same way, at the third or fourth core_clk edge, and the core_clk logic two
+edges later, at the fifth or sixth core_clk edge, so the AXI side drops its
+readies first. No port takes a transfer while the logic behind it is in reset.
 
 * core_rst_n low: tokK_ready, vwK_valid and disp_valid are low, credit pulses
   are ignored, AXI ready is low and a pending access gets SLVERR. Tokens accepted

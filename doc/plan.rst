@@ -166,7 +166,7 @@ synthesis to bring the slice nearest 22,000 cells (see Cell budgets).
   order.
 * One insert and one removal can happen in the same cycle.
 * A tag enters the scoreboard at edge s only if the buffer count plus the tags in
-  the scoreboard stages is below FIRE_DEPTH.
+  the merge stage and the fire register is below FIRE_DEPTH.
 
 Fire credit loop
 ----------------
@@ -264,7 +264,10 @@ to 256t+255 (t = partition[8], address partition[7:0]). Lookup results go to a
 two-entry result buffer, and a lookup is started only when a slot of that buffer
 is reserved for it. Every read that has been started therefore leaves the SRAM
 output even when the queues stall. A waiting configuration access gets the next
-table cycle, and lookups skip that cycle, so its wait is bounded.
+table cycle, and lookups skip that cycle, so its wait is bounded. A result that
+enqueues in a cycle frees its slot for a lookup started in that cycle. The head
+result enqueues only if its engine's queue held fewer than 16 entries at the
+previous edge.
 
 Ready queues and engine pick
 ----------------------------
@@ -287,8 +290,11 @@ follows one edge after the read. The same engine can be picked in consecutive
 cycles without a stale pick.
 
 Credits are 4-bit counters, one per engine, written by software and saturating
-at 15. A credit pulse and a pick of the same engine in one cycle leave the count
-unchanged. A software write in the same cycle wins over both.
+at 15. Each credit bit passes the credit input register, so a pulse sampled at
+edge m is counted at edge m+1. A pulse counted and a pick of the same engine at
+one edge leave the count unchanged, and a software write at that edge wins over
+both. A pulse sampled at edge m into a count of 0 therefore allows a pick at edge
+m+2, with its dispatch at sample m+4.
 
 Round-robin order, for both the merge and the engine pick, starts at index 0
 after reset and moves to the index after the last grant.
@@ -370,7 +376,8 @@ Errors
        already set in a word that does not hold every bit of the mask)
      - value write goes out, arrival word unchanged, no fire
      - SLOT_ERRORS
-   * - credit pulse on an engine at 15 with no pick in that cycle
+   * - credit pulse sampled at edge m on an engine at 15, with no pick at edge
+       m+1
      - pulse dropped, count stays 15
      - not counted
    * - AXI access to an unmapped address
@@ -409,8 +416,11 @@ Resets
 Both top resets are active low and asynchronous at the pin. Each is synchronized
 by ``nx_sync`` (two flops, no reset) in its own domain and then used as a
 synchronous reset. No flop has an asynchronous reset, because no ASAP7 scan flop
-has one, and datapath flops have no reset at all. The logic enters and leaves
-reset at the third or fourth edge of its own clock after the pin changes.
+has one, and datapath flops have no reset at all. cfg_rst_n reaches its logic
+at the third or fourth cfg_clk edge after the pin changes. core_rst_n reaches the
+AXI interface at the third or fourth core_clk edge and the core_clk logic two
+edges later, at the fifth or sixth core_clk edge, so the AXI side drops its
+readies first.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +505,8 @@ masks.
 Clearing CTRL.power starts the orderly power-down from ON, or from the moment the
 power-up reaches ON. The slice clocks stop one cycle after rst_n is asserted, so
 every slice sees rst_n low at one edge. CTRL.start is cleared at every
-power-down.
+power-down. CTRL.power set during DRAIN or CLOSE does not stop the power-down,
+and the power-up follows from OFF.
 
 If the synchronized pwr_good falls in any state after REQUEST, the sequencer
 closes the fire clamps at once, which is within three edges of the pin falling
@@ -526,7 +537,8 @@ Writing the protocol models (*Fathom-NX Protocol Models*) settled these points:
   counted in FLUSHED. Software reads OCCUPANCY first when it needs the count,
   which leaves out the scoreboard stages.
 * A pwr_good loss after the fire clamps have closed in an orderly power-down
-  lets the close finish and does not set ERROR.pwr_lost.
+  lets the close finish and does not set ERROR.pwr_lost. In an orderly
+  power-down the fire clamps close three edges before pwr_req falls.
 * Partitions that are partly arrived when the slices power down are lost, so
   software powers down only between rounds of the job.
 
@@ -1393,13 +1405,14 @@ where the flag is known, and bit 1 is free where it is not.
        configuration reset alone and reads 0 after a core reset
 
 The release sweep holds a full queue at zero credits and sends one credit pulse
-in each core cycle across a clearing write. A pulse at edge p makes the engine
-eligible at edge p+1, and a dispatch seen at sample d was launched at edge d-1,
-so the released entry leaves the queue between those two edges. When it leaves
-before the edge at which the write's address was taken, the flag must read 0.
-When it cannot leave before the edge of the write's response, the flag must
-read 1. In between, the specification leaves the order free, so the sweep only
-prints the outcome for each pulse.
+in each core cycle across a clearing write. A pulse sampled at edge p allows a
+pick at edge p+2 at the earliest, and a dispatch seen at sample d was picked at
+edge d-2. The sweep places the released entry's dequeue between edges p+1 and
+d-1, a window that holds the pick. When it leaves before the edge at which the
+write's address was taken, the flag must read 0. When it cannot leave before the
+edge of the write's response, the flag must read 1. In between, the
+specification leaves the order free, so the sweep only prints the outcome for
+each pulse.
 
 The register is also proved (``make formal``, proof
 ``queue_full``), with the lookup, ready queues, engine pick and nx_cfg_regs
