@@ -24,7 +24,10 @@ specification sections and its RTL patch, with a trial wiring timed on the
 routed top that holds the spare clusters (Q1 and Q2). The plan of release 1.4,
 which folds revision 1.3 into the RTL, routes the top's clock trunk first and wins
 back the margins that the spare cells cost, was reviewed from the requirements,
-the plan, release 1.3's records and flow and the locked limits (F1 to F5).
+the plan, release 1.3's records and flow and the locked limits (F1 to F5). The
+scoreboard's fire and slot-error rule of release 1.5, under which a word that
+holds every bit of a rewritten mask fires on the next token inside the mask, was
+reviewed from the requirements and the change (M1 and M2).
 
 Found sound in the first review: the formats and the value-write parity, the
 value write at edge 8, the one-deep bypass, the dispatch latency, the merge and
@@ -447,6 +450,29 @@ of the commit that last changed this table, and passed.
      - ``make handoff`` on the release build, and its manifest
      - passed (release 1.4 clean clone: 54 views, one top marked as read by
        chip integration)
+   * - M1
+     - MASK[p] = {a, b, c} with a and b of epoch e arrived is rewritten to
+       {a, b}. c of epoch e is now a slot error, and the next token inside the
+       mask is a of the next round of epoch e, which fires the open round
+       before b of that round arrives. Each later round of that partition and
+       epoch then fires on the first token of the round after it.
+     - serious
+     - None in the design. A mask write never fires a partition (*Fathom-NX
+       Ports and Registers*, section Requests that meet), and the fire on the
+       next token inside the mask is the specified outcome. The integration
+       notes ask for mask changes between rounds, or for a token of the open
+       round after the change.
+     - maskwrite
+     - PENDING
+   * - M2
+     - The specification's text read as if a word that holds bits outside the
+       new mask fires on the next token. Word {a, c} under the new mask {a, b}
+       and token a give no fire and a slot error in the RTL.
+     - minor
+     - The text says that bits outside the mask are ignored by the fire test and
+       cleared by a fire.
+     - maskwrite
+     - PENDING
 
 Found sound in the review of the decode change: the same decode of every
 address, the load condition and the write-over-read choice, no stale decode while
@@ -493,6 +519,19 @@ be cleared before they could be connected. The flag is a plain flop on no
 chain, so scan does not reach it, which no requirement asks for. Not shown:
 routed parasitics, pin access and DRC of the new wires, and the equivalence and
 gate-level runs, which need an ECO layout.
+
+Found sound in the review of the fire rule: behavior without a mask write,
+since a word then holds only bits of its mask and never all of them, so the new
+and the old rule give the same fire, slot error and written word; back-to-back
+tokens through the bypass, with a fire between them or a mask write taking the
+port between them; a mask write during a merge, which the merge does not see;
+zero masks; new masks that are a subset, a superset or disjoint from the arrived
+bits; FIRES and SLOT_ERRORS never both counting one token; the fired-buffer
+admission, since a tag still fires at most once; the dispatch after its token's
+value write; and no partition and epoch left that no token inside a non-zero
+mask can fire. The mask halves commit in one write, so no token sees a mixed
+mask. The new fire term is one gate level shorter than the old one, because
+the test of an already set bit leaves it.
 
 Found sound in the review of release 1.4: the patches apply without fuzz, and
 the locked testbench equals release 1.2's with the testbench patch applied; the

@@ -109,6 +109,14 @@ must be loaded after every power-up and before CTRL.start.
 #. Write the expected-input mask of every partition in use.
 #. Set CTRL.start. Token ports become ready a few cycles later.
 
+A mask write never fires a partition. When a mask is changed while a round of its
+partition is partly arrived, and the arrived slots already hold every bit of the
+new mask, that round fires on the next token of the same partition and epoch
+whose slot is in the new mask. If that token belongs to the next round, the
+rounds of that partition and epoch stay one token out of step from then on.
+Masks should therefore be changed only between rounds of their partition, or the
+change followed by a token of the open round whose slot is in the new mask.
+
 For an orderly power-down, clear CTRL.power and wait until STATUS.state reads
 OFF (0). Every token accepted before that has its value write, and every fired
 partition has reached the ready queues. A forced power-down (CTRL.force) does not

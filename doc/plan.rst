@@ -141,10 +141,10 @@ The mask SRAM is single-port. A configuration access takes it at its own edge an
 the skid head's read waits one cycle. A mask write does not re-evaluate any
 arrival word. While the mask stays the same, a word holds only bits of the mask
 and never all of them, so the token that sets the last bit fires. After a mask
-write a word may already hold every bit of the new mask, or bits outside it. The
-next token of that partition and epoch whose slot is in the new mask then fires
-it and clears the word, and it is not a slot error even when its bit is already
-set.
+write a word may hold bits outside the new mask, which the fire test ignores and
+a fire clears. It may also already hold every bit of the new mask. The next token
+of that partition and epoch whose slot is in the new mask then fires it, and it
+is not a slot error even when its bit is already set.
 
 Skid buffer and ready
 ---------------------
