@@ -156,16 +156,24 @@ package nx_model_pkg;
       partition = int'(token[159:151]);
       epoch = token[144];
       slot_bit = 64'd1 << token[150:145];
-      if ((slot_bit & mask[partition]) == 0 || (slot_bit & arrival[epoch][partition]) != 0) begin
+      if ((slot_bit & mask[partition]) == 0) begin
         counters[port].slot_errors = saturate(counters[port].slot_errors);
         return kind;
       end
 
+      // After a mask write the word may already hold every bit of the new mask, and then any token
+      // inside the mask fires, even one whose bit is set.
       word = arrival[epoch][partition] | slot_bit;
-      if (word == mask[partition]) begin
+      if ((word & mask[partition]) == mask[partition]) begin
         fired = 1;
         counters[port].fires = saturate(counters[port].fires);
-        word = '0;
+        arrival[epoch][partition] = '0;
+        return kind;
+      end
+
+      if ((slot_bit & arrival[epoch][partition]) != 0) begin
+        counters[port].slot_errors = saturate(counters[port].slot_errors);
+        return kind;
       end
       arrival[epoch][partition] = word;
       return kind;
