@@ -2170,6 +2170,113 @@ module fathom_nx_tb;
     wait_cycles(40);
   endtask
 
+  // MASK CHANGE UNDER A PARTLY FILLED WORD
+
+  logic [31:0] mask_case_fires;
+  logic [31:0] mask_case_slot_errors;
+
+  task automatic mask_case_counts(input int slice, input int fires_added, input int errors_added,
+                                  input string step);
+    logic [31:0] fires;
+    logic [31:0] slot_errors;
+    axi_read(slice_address(slice, 8'h84), fires, OKAY);
+    axi_read(slice_address(slice, 8'h82), slot_errors, OKAY);
+    assert (fires == mask_case_fires + fires_added && slot_errors == mask_case_slot_errors + errors_added)
+      else report_error($sformatf("%s: FIRES +%0d and SLOT_ERRORS +%0d, expected +%0d and +%0d", step,
+                                  fires - mask_case_fires, slot_errors - mask_case_slot_errors, fires_added,
+                                  errors_added));
+    mask_case_fires = fires;
+    mask_case_slot_errors = slot_errors;
+  endtask
+
+  // Tokens of one partition and epoch, then the fires, slot errors and uncontended dispatches that
+  // they must give.
+  task automatic mask_case_tokens(input int partition, input bit epoch, input int slots [$], input int fires_added,
+                                  input int errors_added, input string step);
+    int slice;
+    longint dispatches_before;
+    longint uncontended_before;
+    slice = partition / 128;
+    wait_cycles(10);
+    dispatches_before = dispatch_count;
+    uncontended_before = dispatch_latency_samples;
+    foreach (slots[i])
+      port_queue[slice].push_back(token_for(partition, epoch, slots[i]));
+    wait_ports_empty(200);
+    wait_cycles(DISPATCH_LAST_EDGE + 10);
+
+    // Drop a missed fire so that it is reported once
+    begin
+      fire_t kept [$];
+      foreach (fires[i])
+        if (fires[i].partition == partition)
+          report_error($sformatf("%s: partition %0d epoch %0d fired but was not dispatched", step, partition,
+                                 fires[i].epoch));
+        else
+          kept.push_back(fires[i]);
+      fires = kept;
+    end
+    assert (dispatch_count - dispatches_before == fires_added &&
+            dispatch_latency_samples - uncontended_before == fires_added)
+      else report_error($sformatf("%s: %0d dispatches, %0d of them timed without contention, expected %0d", step,
+                                  dispatch_count - dispatches_before, dispatch_latency_samples - uncontended_before,
+                                  fires_added));
+    mask_case_counts(slice, fires_added, errors_added, step);
+  endtask
+
+  task automatic mask_case_write(input int partition, input logic [63:0] mask, input string step);
+    longint dispatches_before;
+    dispatches_before = dispatch_count;
+    write_mask(partition, mask);
+    wait_cycles(20);
+    assert (dispatch_count == dispatches_before)
+      else report_error($sformatf("%s: the mask write fired partition %0d", step, partition));
+    mask_case_counts(partition / 128, 0, 0, step);
+  endtask
+
+  // A mask write that drops slot c leaves the word {a,b} holding every bit of the new mask. The next
+  // token inside the mask fires it although its own bit is set.
+  task automatic mask_cover_case(input int partition, input bit epoch, input int a, input int b, input int c);
+    int slice;
+    slice = partition / 128;
+    write_table(partition, random_entry(7));
+    axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
+    axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
+    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c));
+    mask_case_tokens(partition, epoch, '{a, b}, 0, 0, "a, b under {a,b,c}");
+    wait_cycles(40);
+    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b}");
+    mask_case_tokens(partition, epoch, '{a}, 1, 0, "a again under {a,b}");
+    mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
+    mask_case_tokens(partition, !epoch, '{b, a}, 1, 0, "other epoch b, a");
+    check_counters(slice);
+  endtask
+
+  // Dropping c and d leaves the word {a,b,c} with a bit outside the new mask. Tokens outside the mask
+  // are slot errors and the next one inside it fires.
+  task automatic mask_outside_case(input int partition, input bit epoch, input int a, input int b, input int c,
+                                   input int d);
+    int slice;
+    slice = partition / 128;
+    write_table(partition, random_entry(9));
+    axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
+    axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
+    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c) | (64'd1 << d));
+    mask_case_tokens(partition, epoch, '{a, b, c}, 0, 0, "a, b, c under {a,b,c,d}");
+    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b,c}");
+    mask_case_tokens(partition, epoch, '{d}, 0, 1, "d outside the new mask");
+    mask_case_tokens(partition, epoch, '{c}, 0, 1, "c outside the new mask and set in the word");
+    mask_case_tokens(partition, epoch, '{b}, 1, 0, "b again under {a,b}");
+    mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
+
+    // With d wrongly set by the slot error, b would fire under {a,b,d}
+    mask_case_tokens(partition, !epoch, '{a, a, d}, 0, 2, "other epoch a, a, d");
+    mask_case_write(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << d), "mask {a,b,d} over word {a}");
+    mask_case_tokens(partition, !epoch, '{b}, 0, 0, "other epoch b under {a,b,d}");
+    mask_case_tokens(partition, !epoch, '{d}, 1, 0, "other epoch d under {a,b,d}");
+    check_counters(slice);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     logic [63:0] entry;
@@ -2225,6 +2332,9 @@ module fathom_nx_tb;
     axi_random_ready = 0;
     for (int delay = 0; delay < 44; delay += 3)
       race_case(delay);
+
+    mask_cover_case(20, 1, 50, 9, 33);
+    mask_outside_case(21, 0, 3, 45, 17, 58);
 
     end_checks();
     for (int port = 0; port < 4; port++)
