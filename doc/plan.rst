@@ -1304,7 +1304,13 @@ engine.
    * - config
      - the AXI map, table low and high words, mask writes against tokens, table
        access during a queue stall, write and read in one cycle, SLVERR and the
-       response bound, credit writes against pulses and picks
+       response bound, credit writes against pulses and picks. Also mask writes
+       that drop slots from a partly filled arrival word of slice 0, with slots
+       in both halves: the next token inside the new mask fires and clears the
+       word even when its bit is set, tokens outside it are slot errors that
+       leave the word alone, and the next round and the other epoch behave as
+       usual. FIRES, SLOT_ERRORS and the dispatch and its latency are checked
+       after every step
    * - resets
      - each reset alone and together at its minimum length, in mid-traffic, from
        a random start state, in each cycle of a transfer between the clocks, and
