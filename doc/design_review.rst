@@ -462,8 +462,9 @@ of the commit that last changed this table, and passed.
        next token inside the mask is the specified outcome. The integration
        notes ask for mask changes between rounds, or for a token of the open
        round after the change.
-     - maskwrite
-     - PENDING
+     - config
+     - passed (the next token inside the mask fires, FIRES +1 and
+       SLOT_ERRORS +0, and the next round fires normally)
    * - M2
      - The specification's text read as if a word that holds bits outside the
        new mask fires on the next token. Word {a, c} under the new mask {a, b}
@@ -471,8 +472,9 @@ of the commit that last changed this table, and passed.
      - minor
      - The text says that bits outside the mask are ignored by the fire test and
        cleared by a fire.
-     - maskwrite
-     - PENDING
+     - config
+     - passed (tokens outside the new mask are slot errors that leave the word,
+       and a later mask that takes such a slot back fires only on its token)
 
 Found sound in the review of the decode change: the same decode of every
 address, the load condition and the write-over-read choice, no stale decode while
