@@ -1993,8 +1993,8 @@ module fathom_nx_tb;
         else report_error($sformatf("engine %0d dispatched %0d times after one credit", engine,
                                     engine_dispatches[engine] - dispatched_before));
 
-      // A pulse at edge p makes the engine eligible at edge p + 1, and the dispatch seen at
-      // sample d was launched at edge d - 1, so the dequeue lies between those edges.
+      // A pulse sampled at edge p allows a pick at edge p + 2, and the dispatch seen at sample d
+      // was picked at edge d - 2, so the window from p + 1 to d - 1 holds the dequeue.
       dequeue_first = pulse_edge + 1;
       dequeue_last = last_dispatch_sample[engine] - 1;
       axi_read(ERROR, data, OKAY);
