@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 # The platform bars every *xp* cell, the hold buffers (HB) among them. Each scan input sits right behind the
 # previous flop, and in plain buffers its hold repair took about 1,600 cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
 detailed_placement
 check_placement -verbose

@@ -71,6 +71,100 @@ proc stitch_scan_chain {scan_in scan_out column_width} {
     puts "stitch_scan_chain: [llength $flops] flops from $scan_in to $scan_out"
 }
 
+# SCAN CHAIN ORDER BY CLOCK LEAF
+# The chain is stitched by location before the tree exists, so most hops join flops of two leaves whose clocks
+# differ by a few picoseconds, and every scan input right behind a flop of an earlier leaf needs a hold-delay cell.
+# Once the tree is built the chain is stitched again leaf by leaf, the leaves and the flops in each leaf in columns
+# of alternating direction, so only the hops between leaves cross a skew.
+proc scan_chain_by_leaf {scan_in scan_out column_width} {
+    set block [ord::get_db_block]
+
+    # chain ends, past any port buffer
+    set head [[$block findBTerm $scan_in] getNet]
+    while {1} {
+        set next NULL
+        foreach iterm [$head getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq "NULL"} break
+        set head $next
+    }
+    set tail_term [$block findBTerm $scan_out]
+    set tail_net [$tail_term getNet]
+    set tail_load $tail_term
+    set driver [$tail_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set tail_load [[$driver getInst] findITerm A]
+    }
+
+    # flops grouped by the clock net at their pin
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+        set clock [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        dict lappend leaves [$clock getName] [list $x $y [$inst getName] $inst]
+    }
+    set order {}
+    dict for {leaf flops} $leaves {
+        set xs [lmap flop $flops {lindex $flop 0}]
+        set ys [lmap flop $flops {lindex $flop 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lappend order [list $x $y $leaf $flops]
+    }
+    set chain {}
+    foreach leaf [scan_serpentine $order $column_width] {
+        lappend chain {*}[lmap flop [scan_serpentine [lindex $leaf 3] $column_width] {lindex $flop 3}]
+    }
+    if {[string match *meta* [[lindex $chain end] getName]]} {
+        set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
+    }
+
+    # stitch again, and drop buffers that fed only scan inputs
+    set old_nets {}
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+    }
+    $tail_load disconnect
+    set previous $head
+    foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $tail_load connect $previous
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set inst [$driver getInst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "scan_chain_by_leaf: [llength $chain] flops on [dict size $leaves] leaves, $removed scan buffers removed"
+}
+
+# Points {x y name ...} in columns of column_width, alternately up and down.
+proc scan_serpentine {points column_width} {
+    set keyed {}
+    foreach point $points {
+        lassign $point x y name
+        set column [expr {int($x / $column_width)}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $key $name $point]
+    }
+    set keyed [lsort -integer -index 1 [lsort -index 2 $keyed]]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 3}]
+}
+
 # SCAN ENABLE TREE
 # The enable reaches every scan flop. Left to repair_design it becomes a string of slew buffers in series, so
 # it is built here as a tree of buffers by recursive bisection of the flops' locations: each leaf buffer

@@ -1,5 +1,6 @@
 set block_dir [file dirname [info script]]
 source $block_dir/../common/open.tcl
+source $block_dir/../common/scan.tcl
 source $block_dir/setup.tcl
 
 set_routing_layers -signal M2-M6 -clock M2-M6
@@ -115,6 +116,9 @@ foreach sram $srams {
 }
 detailed_placement
 
+# SCAN CHAIN
+scan_chain_by_leaf scan_in scan_out 10.0
+
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is read again.
 set ::clock_tree_built 1
@@ -128,7 +132,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap
 # The platform bars every *xp* cell, the hold buffers (HB) among them. Each scan input sits right behind the
 # previous flop, and in plain buffers its hold repair took about 1,600 cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
 detailed_placement
 check_placement -verbose

@@ -25,7 +25,7 @@ report_check_types -max_slew -max_capacitance -violators
 # on the routed parasitics, which costs a few hold-delay cells where the earlier margin raised to 12 ps cost 145.
 # Only cells that the repair adds or resizes move, and only their nets are routed again.
 set eco_hold_margin 8.5
-if {$setup_slack < 0 || $hold_slack < $eco_hold_margin * 1e-12 || $electrical > 0} {
+if {$setup_slack < $setup_margin * 1e-12 || $hold_slack < $eco_hold_margin * 1e-12 || $electrical > 0} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -35,9 +35,9 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin * 1e-12 || $electrical > 
     set_global_routing_layer_adjustment M2-M6 $routing_adjustment
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$quiet_vt]
-    repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
     detailed_placement
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -10,7 +10,10 @@ set macro_halo 1.0
 
 # PLACEMENT
 set place_density 0.65
-set setup_margin 0
+
+# The 1 GHz grade keeps 25 ps of setup at sign-off, where the reset paths from rst_n read a few picoseconds
+# under the global-route estimate, so setup is repaired to 35 ps and no hold repair may take it below that.
+set setup_margin 35
 
 # CLOCK TREE AND ROUTING
 # Flat timing of the chip reads hold inside a block a few picoseconds worse than the block alone, so hold is
