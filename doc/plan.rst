@@ -774,10 +774,11 @@ needs a reason from a report, a review or a failing test.
 
 The first estimate used 22,000 cells at about 0.13 um2 each (with scan flops),
 s = 8 um, e = 45 um, c = 8 um and m = 4 um. The first synthesis came out far
-smaller (see Cell budgets), so the outline is drawn from the synthesized slice.
-The slice flow sizes the slice's core from its scanned netlist at 53%, twice as
-wide as it is tall, and the top takes its height from the placed slice. The
-figures below were fixed at RTL freeze.
+smaller (see Cell budgets), so the outline was drawn from the synthesized slice.
+At RTL freeze the slice's core was sized from its scanned netlist at 53%, twice
+as wide as it is tall, and the top takes its height from the placed slice. The
+figures below were fixed then, and the slice flow keeps that core size after
+later RTL changes.
 
 .. list-table::
    :header-rows: 1

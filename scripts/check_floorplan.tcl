@@ -38,7 +38,7 @@ set targets {
     }
 }
 
-# The utilization target is 53% with three points either way. The outline is drawn from the synthesized area, and
+# The utilization target is 53% with three points either way. The outline was drawn from the synthesized area, and
 # tie cells, port buffers and repair add a few percent after it, so drift below three points is expected. Beyond 56%
 # the slice has lost the routing margin that 53% was chosen for, and below 50% the outline no longer follows from
 # the area. Tap cells are physical only and are not counted.

@@ -460,12 +460,20 @@ foreach inst [$block getInsts] {
       if {[$row_box yMin] == $y && $new_x >= [$row_box xMin] && $new_x + $width <= [$row_box xMax]} { set inside_row 1 }
     }
     if {!$inside_row} continue
+    # A cell of a region stays wholly inside it, and any other cell stays out of every region.
+    set inside [expr {$own_region eq "NULL"}]
     foreach entry $region_boxes {
       lassign $entry region box
-      set overlaps [expr {$new_x < [$box xMax] && [$box xMin] < $new_x + $width && $y < [$box yMax] && [$box yMin] < $y + $height}]
-      if {$overlaps != ($region eq $own_region)} { set clear 0; break }
+      if {$region eq $own_region} {
+        if {$new_x >= [$box xMin] && $new_x + $width <= [$box xMax] && $y >= [$box yMin] && $y + $height <= [$box yMax]} {
+          set inside 1
+        }
+      } elseif {$new_x < [$box xMax] && [$box xMin] < $new_x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+        set clear 0
+        break
+      }
     }
-    if {!$clear} continue
+    if {!$clear || !$inside} continue
     $inst setLocation $new_x $y
     incr moved
     set placed 1

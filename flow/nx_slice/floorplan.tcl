@@ -8,21 +8,20 @@ source $block_dir/setup.tcl
 swap_scan_flops scan_en
 
 # OUTLINE
-# Standard cells and SRAMs at 53% of the core, with the core twice as wide as it is tall.
+# At RTL freeze the outline was drawn from the scanned netlist, standard cells and SRAMs at 53% of a core twice as
+# wide as it is tall. It is kept since, because the top's floorplan, channels and pins are built on it.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set row_height 0.27
-set site_width 0.054
-set core_height [expr {sqrt($cell_area / $utilization * $aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height / $aspect / $site_width) * $site_width}]
+set core_width 104.814                         ;# 1,941 sites
+set core_height 52.380                         ;# 194 rows
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells and macros %.1f um2, %.1f%% of the core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,6 +1,4 @@
 # FLOORPLAN
-set utilization 0.53
-set aspect 0.5                                 ;# height over width
 set core_margin 1.08                           ;# four rows, twenty sites
 
 # Macro row along the north edge, west to east, with routing channels in front of each pin edge.
