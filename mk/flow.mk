@@ -114,7 +114,8 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/5_1_grt.odb $(FLOW_COMMON)/settings.tcl 
 	$(content_stamp)
 
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/5_2_route.odb constraints/nx_slice_func.sdc $(FLOW_COMMON)/settings.tcl \
-		$(FLOW_COMMON)/open.tcl $(FLOW_COMMON)/extract.tcl $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/eco.tcl FORCE
+		$(FLOW_COMMON)/open.tcl $(FLOW_COMMON)/extract.tcl $(FLOW_COMMON)/eco_route.tcl $(SLICE_FLOW)/setup.tcl \
+		$(SLICE_FLOW)/eco.tcl FORCE
 	$(content_stamp)
 
 $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/5_3_eco.odb constraints/nx_slice_func.sdc $(FLOW_COMMON)/settings.tcl \

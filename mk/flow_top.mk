@@ -99,7 +99,7 @@ $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/trunk_route.tcl $(TO
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TOP_SETUP) FORCE
 	$(content_stamp)
 
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl \
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(FLOW_COMMON)/eco_route.tcl $(TOP_FLOW)/extract.tcl \
 		$(TOP_SETUP) $(TOP_TIMING) FORCE
 	$(content_stamp)
 

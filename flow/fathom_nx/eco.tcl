@@ -1,5 +1,5 @@
 source flow/fathom_nx/setup.tcl
-source flow/fathom_nx/eco_route.tcl
+source flow/common/eco_route.tcl
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)

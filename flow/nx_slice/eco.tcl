@@ -2,6 +2,7 @@ set block_dir [file dirname [info script]]
 set ::env(SDC_FILE) ""
 source $block_dir/../common/open.tcl
 source $block_dir/setup.tcl
+source $block_dir/../common/eco_route.tcl
 set report_dir $::env(REPORT_DIR)
 
 # ROUTED TIMING
@@ -45,7 +46,7 @@ if {$setup_slack < $setup_margin * 1e-12 || $hold_slack < $eco_hold_margin * 1e-
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_eco [ord::get_db_block] $report_dir/5_3_eco_drc.rpt eco
     check_placement -verbose
 } else {
     puts "eco: no endpoint under the margins, the database is unchanged"

@@ -9,8 +9,14 @@ proc route_eco {block drc_report stage} {
   puts "$stage: detailed route stopped, every data net routed again"
 
   # CLOCK NETS
-  # From each clock port through its buffers, inverters and clock gates
-  set clock_nets [lmap name {core_clk cfg_clk} {[$block findBTerm $name] getNet}]
+  # From each clock port of the level through its buffers, inverters and clock gates
+  set clock_nets {}
+  foreach name {core_clk cfg_clk} {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      lappend clock_nets [$port getNet]
+    }
+  }
   for {set index 0} {$index < [llength $clock_nets]} {incr index} {
     foreach iterm [[lindex $clock_nets $index] getITerms] {
       set master [[$iterm getInst] getMaster]
