@@ -740,3 +740,53 @@ is named in the last column.
      - 0
      - 1,532 um2
      - top_clock_trunk
+   * - nx_slice
+     - revised scoreboard fire rule, release 1.4's flow (c79af47)
+     - final; sign-off timing at both grades
+     - +8.1 (1 GHz)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - n/a
+     - scoreboard_mask_write
+   * - nx_slice
+     - rst_n tree of its own after global placement (not committed)
+     - routed ECO
+     - +3.3 (1 GHz, flow SDC)
+     - 0
+     - +7.5
+     - 0
+     - n/a
+     - n/a
+     - scoreboard_mask_write
+   * - nx_slice
+     - setup repaired to 35 ps (first part of c9b025c)
+     - final; sign-off timing at both grades, utilization
+     - +114.9 (850 MHz), +48.9 (1 GHz)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 55.76%, 483 HB4xp67
+     - scoreboard_mask_write
+   * - nx_slice
+     - setup margin and scan chain stitched by clock leaf (c9b025c), outline drawn from the new netlist
+     - final; sign-off of both grades with --record
+     - +112.5 (850 MHz), +46.4 (1 GHz)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,087 um2, 55.39%, 287 HB4xp67
+     - scoreboard_mask_write
+   * - nx_slice
+     - RTL-freeze outline kept (16e06f6)
+     - routed ECO stopped with DRT-1231 on _23449_/SE
+     - +43.0 (1 GHz, flow SDC, before the ECO)
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - n/a
+     - scoreboard_mask_write

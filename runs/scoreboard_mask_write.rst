@@ -104,5 +104,20 @@ a skew.
      - 55.76%
      - 55.39%
 
+The last column's slice was drawn smaller than the outline fixed at RTL freeze (106.434 x 54.270 um against
+106.974 x 54.540 um), because the slice flow sized its core from the scanned netlist, which the new scoreboard
+makes 173 cells smaller. The floorplan now keeps the frozen core, and the top's floorplan and pins stay as they
+were. On that outline the routed ECO stopped after its hold repair:
+
+.. code-block:: text
+
+    eco: worst setup slack 43.0 ps, worst hold slack 8.0 ps, 0 slew or capacitance violations
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [ERROR DRT-1231] Pin _23449_/SE does not have access point
+
+_23449_ is a scan flop that the repair did not touch, the same fault as the top's DRT-1231 of release 1.4. The
+slice's ECO now takes the top's fallback, which routes every data net again on the same guides with the clock
+wires kept (``flow/common/eco_route.tcl``). It ended with 0 violations.
+
 Not checked on the way: the first layout's utilization and 850 MHz timing, and the reset tree's sign-off
 timing. The release figures of both levels are in the release record.

@@ -58,18 +58,18 @@ nx_slice,bench_token_rate,1
 nx_slice,bench_value_write_latency_max,8
 nx_slice,bench_value_write_latency_min,8
 nx_slice,bench_value_write_latency_samples,9264
-nx_slice,cell_area_um2,2138.59
+nx_slice,cell_area_um2,2091.46
 nx_slice,core_area_um2,5490.16
 nx_slice,die_area_um2,5834.36
 nx_slice,excepted_endpoints,0
 nx_slice,exceptions,1
-nx_slice,hold_slack_ns,0.007424
+nx_slice,hold_slack_ns,0.009007
 nx_slice,period_ns,1.176
-nx_slice,power_mw,18.6565
-nx_slice,setup_slack_ns,0.095536
-nx_slice,synth_cells,13337
+nx_slice,power_mw,18.4565
+nx_slice,setup_slack_ns,0.110481
+nx_slice,synth_cells,13164
 nx_slice,timed_endpoints,13968
-nx_slice,wire_length_um,114076
+nx_slice,wire_length_um,89730.1
 nx_slice_1ghz,bench_cycles,10856
 nx_slice_1ghz,bench_dispatch_latency_max,11
 nx_slice_1ghz,bench_dispatch_latency_min,11
@@ -81,15 +81,15 @@ nx_slice_1ghz,bench_token_rate,1
 nx_slice_1ghz,bench_value_write_latency_max,8
 nx_slice_1ghz,bench_value_write_latency_min,8
 nx_slice_1ghz,bench_value_write_latency_samples,9264
-nx_slice_1ghz,cell_area_um2,2138.59
+nx_slice_1ghz,cell_area_um2,2091.46
 nx_slice_1ghz,core_area_um2,5490.16
 nx_slice_1ghz,die_area_um2,5834.36
 nx_slice_1ghz,excepted_endpoints,0
 nx_slice_1ghz,exceptions,1
-nx_slice_1ghz,hold_slack_ns,0.007424
+nx_slice_1ghz,hold_slack_ns,0.009007
 nx_slice_1ghz,period_ns,1
-nx_slice_1ghz,power_mw,21.8836
-nx_slice_1ghz,setup_slack_ns,0.029536
-nx_slice_1ghz,synth_cells,13337
+nx_slice_1ghz,power_mw,21.6484
+nx_slice_1ghz,setup_slack_ns,0.044481
+nx_slice_1ghz,synth_cells,13164
 nx_slice_1ghz,timed_endpoints,13968
-nx_slice_1ghz,wire_length_um,114076
+nx_slice_1ghz,wire_length_um,89730.1
