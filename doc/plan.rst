@@ -1444,8 +1444,8 @@ These are known gaps of the verification, kept in view rather than hidden.
   testbench caught it in its backpressure run, which held fires in the buffer
   while older ones left. Revision 1.3's backpressure run spends that time on the
   queue-full cases and no longer removes an entry with newer ones behind it at
-  the moment the mutant matters. The testbench is locked, so no run is added. The
-  slice's control draw reads 17 of 20 (85%) in release 1.4 against 18 of 20.
+  the moment the mutant matters. No run has been added for it. The slice's
+  control draw reads 17 of 20 (85%) from release 1.4 on, against 18 of 20.
 
 * Five mutants that survived the sign-off mutant runs cannot change any port
   behaviour that the specification fixes. The slice clock gate's test enable
@@ -1456,6 +1456,10 @@ These are known gaps of the verification, kept in view rather than hidden.
   write. A lost reset on the stage-7 valid bit is shifted out before the clamps
   open, and an inverted bit of the clear address still clears every word in 128
   cycles.
+* No drawn mutant touches the scoreboard's fire term of release 1.5. Only the
+  config run's mask-write cases exercise it, and they were seen to fail on the
+  rule of release 1.4 and on two faults put in by hand (a fire also counted as a
+  slot error, and bits outside the mask written into the word).
 * On pwr_good loss the bench prints FLUSHED but does not reconcile it against the
   fires. The exact account (dispatched, flushed and held) is checked only for the
   forced power-down.
@@ -1471,8 +1475,8 @@ These are known gaps of the verification, kept in view rather than hidden.
   after a pop passes all twelve testbench runs, and only the proof of the head
   full bit finds it. A run that would catch it fills engines A and B at zero
   credits, sends a fire to A and then one to B, and returns two credits to A so
-  that A is picked in two consecutive cycles while B has none. The testbench is
-  locked for the 1 GHz work, so the run is not added.
+  that A is picked in two consecutive cycles while B has none. The run has not
+  been added.
 * Another draw of mutants (seed 4) left bit 4 of one engine's queue count stuck
   at 0. A run that fills engine 14's queue and reads its count would kill it.
   The testbench of revision 1.3 has such a run, and its backpressure run caught

@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 6ed4ae8, whose flow and RTL are those of 35b6c2e. Its RTL differs from release 1.4's
+in the scoreboard's fire and slot-error rule alone (``runs/scoreboard_mask_write.rst``). The slice keeps its RTL-freeze outline and is laid out again with a
+35 ps setup repair margin, a scan chain stitched leaf by leaf after the tree and the DRT-1231 fallback in its
+routed ECO. The top holds the fire merge region and slice output buffers of commit 8a0e632
+(``runs/fire_merge_region.rst``) and is laid out again over the new slice views.
+
+Clean build
+~~~~~~~~~~~
+
+The repository was cloned at 35b6c2e into a new folder, with the locked files beside it, and ``make signoff
+THREADS=12`` built both levels into an empty build folder (14:02 to 15:08). Its first sign-off runs gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS nx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  record       25 of 26 items passed, 0 s
+            fail cell_area_um2: 1521.5, recorded as 1483.3 (within 29.7)
+    SIGNOFF FAIL fathom_nx (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The slice rows of ``runs/signoff.csv`` had been recorded in the same clone while the top was built (``signoff run
+--record`` on nx_slice and nx_slice_1ghz, both SIGNOFF PASS), and the clone was moved to c64b00a, which adds
+only those rows and run records, before make reached its sign-off runs. The top's rows were those of the working
+build of 8a0e632, and the new top's cell area lies 2.6% above them, so make stopped there with exit status 2. The
+rest of the sign-off was then run by hand in the same clone, on the same databases:
+
+.. code-block:: text
+
+    make check-floorplan-top sims
+    TOTAL fathom_nx: 62 pass, 0 fail, 0 note                (floorplan check)
+    POWERCYCLE PASS, SCAN PASS (slice and top chains), XCHECK PASS
+    CORE_PERIOD_PS=1176 make -k targets                      (at 5dbd28e, which adds the pending rows below)
+    OPEN  flat-timing: every miss is listed as open in the pending list
+    TOTAL slvt-share: 2 passed, 0 failed
+    TOTAL utilization: 6 passed, 0 failed
+    TOTAL clock-report: 2 passed, 0 failed
+    TOTAL crossing-margin: 12 passed, 0 failed
+    TOTAL latency: 6 passed, 0 failed
+    TOTAL spares: 6 passed, 0 failed
+    signoff run signoff/fathom_nx.toml --record
+    SIGNOFF PASS fathom_nx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff run signoff/fathom_nx_1ghz.toml --record
+    SIGNOFF PASS fathom_nx_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    CORE_PERIOD_PS=1000 make -k targets TARGETS_DIR=build/targets_1ghz TARGET_GRADE=-1ghz LATENCY_ARGS=+period_ns=1.0
+    OPEN  flat-timing-1ghz: every miss is listed as open in the pending list
+    TOTAL slvt-share-1ghz: 2 passed, 0 failed
+    TOTAL utilization-1ghz: 6 passed, 0 failed
+    TOTAL clock-report-1ghz: 2 passed, 0 failed
+    TOTAL crossing-margin-1ghz: 12 passed, 0 failed      (run again once the 1 GHz top's sign-off folder stood)
+    TOTAL latency-1ghz: 6 passed, 0 failed
+    TOTAL spares-1ghz: 6 passed, 0 failed
+    signoff run --release, each configuration to a folder of its own
+    SIGNOFF PASS nx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nx_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fathom_nx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fathom_nx_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make handoff: 54 views, manifest naming 6ed4ae8 on a clean tree, 30 plain SDC read-backs equal
+
+The sign-off runs of the hand-made steps wrote to folders other than make's, so the 1 GHz top and its crossing
+check first found no ``build/signoff/nx_slice_1ghz`` and ``build/signoff/fathom_nx_1ghz``. Each was linked to
+the slice's release run and the top's record run of the same grade, and those checks ran again.
+
+The flat timing check misses two of its bounds (tb/pending). At 1 GHz, flat setup reads -5.8 ps in func and
+xoff, from scan_in[2] through the top's wire buffers and a 136 ps HB4xp67 that the slice's hold repair put behind
+its scan_in, into u_slice0's first scan flop:
+
+.. code-block:: text
+
+    500.0  876.8 v input external delay
+     37.3  929.5 v wire1828/Y (BUFx6f_ASAP7_75t_R)
+     60.4  989.9 v wire1827/Y (BUFx6f_ASAP7_75t_R)
+     53.3 1043.2 v wire1826/Y (BUFx12f_ASAP7_75t_R)
+     53.7 1096.9 v input88/Y (BUFx6f_ASAP7_75t_R)
+    135.7 1232.6 v u_slice0/hold1370/Y (HB4xp67_ASAP7_75t_R)
+     41.8 1274.4 v u_slice0/input719/Y (BUFx2_ASAP7_75t_L)
+      6.3 1280.8 v u_slice0/_23126_/SI (SDFHx1_ASAP7_75t_L)
+                  -5.8   slack (VIOLATED)
+
+At both grades the slices reach the top's mean clock arrival +6.3 to +7.4 ps late at SS and +16.5 to +17.7 ps at
+FF, against release 1.4's 15 ps bound, with 1.2 ps between them. The rest of the flat check passes: setup +82.2 ps
+at 850 MHz and hold +9.0 ps at both grades.
+
+
+A clean clone's ``make signoff`` has therefore not run from start to end with SIGNOFF PASS at every step. Every
+check that it makes was run on its databases, in the order above, and the figures of the README come from these
+runs.
+
 Release 1.4
 -----------
 

@@ -790,3 +790,23 @@ is named in the last column.
      - n/a
      - n/a
      - scoreboard_mask_write
+   * - nx_slice
+     - release 1.5: RTL-freeze outline and the ECO's DRT-1231 fallback (clean clone of 35b6c2e)
+     - final; SIGNOFF PASS at both grades, release bars included
+     - +110.5 (850 MHz), +44.5 (1 GHz)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,091 um2, 54.91%, 304 HB4xp67
+     - scoreboard_mask_write
+   * - fathom_nx
+     - release 1.5: fire merge region, slice output buffers, tile-line moves inside regions, new slice views (clean clone of 35b6c2e)
+     - final; SIGNOFF PASS at both grades after the record; flat timing open
+     - +117.8 (850 MHz), +29.8 (1 GHz)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,521 um2
+     - release

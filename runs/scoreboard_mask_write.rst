@@ -119,5 +119,10 @@ _23449_ is a scan flop that the repair did not touch, the same fault as the top'
 slice's ECO now takes the top's fallback, which routes every data net again on the same guides with the clock
 wires kept (``flow/common/eco_route.tcl``). It ended with 0 violations.
 
+The release slice, built by the clean clone of 35b6c2e on the frozen outline, reads +110.5 ps of setup at 850
+MHz and +44.5 ps at 1 GHz, +9.0 ps of hold, 304 HB4xp67 and 54.91% (265 and 40 hold endpoints found at the tree
+stage and at global route), and its drop at 1 GHz is 0.41% on VDD and 0.49% on VSS, against 0.5%. Both grades
+give SIGNOFF PASS with the release bars.
+
 Not checked on the way: the first layout's utilization and 850 MHz timing, and the reset tree's sign-off
 timing. The release figures of both levels are in the release record.

@@ -250,6 +250,23 @@ slice's count is unchanged. The cause of release 1.2's extra hold-delay cells in
 ``runs/slice_hold.rst`` (463 HB4xp67 against 583). The pictures above are drawn again from the release 1.4 final
 DEFs.
 
+Release 1.5
+-----------
+
+``make spares`` on release 1.5's layouts (clean clone of 35b6c2e):
+
+.. code-block:: text
+
+    PASS  nx_slice spares                                8 clusters, 104 cells, 13.3 um2              bound at least one cluster
+    PASS  nx_slice register distance                     18.67 um, _23068_ to cluster 0               bound at most 20 um
+    PASS  nx_slice spare flip-flops                      16 in the final database, 0 used, 0 changed  bound cell, place and nets as placed, or used as listed
+    PASS  fathom_nx spares                               10 clusters, 142 cells, 17.8 um2             bound at least one cluster
+    PASS  fathom_nx register distance                    19.05 um, vw2_data\[48\]_reg to cluster 3    bound at most 20 um
+    PASS  fathom_nx spare flip-flops                     20 in the final database, 0 used, 0 changed  bound cell, place and nets as placed, or used as listed
+
+The same rule found 10 clusters enough on the top's new placement, which holds the fire merge region, against 16
+in release 1.4. The cause of the drop was not traced, and the pictures above are still release 1.4's.
+
 What failed or was not checked
 ------------------------------
 
