@@ -584,6 +584,17 @@ same steps. The SRAM clock pins hang on leaves of the register tree. A leaf whos
 sinks span more than 40 um is split, since the estimate does not see a long leaf
 net routed on the stock layers.
 
+The top's own routed mean has come out from 4 ps earlier to 15 ps later than its
+estimate from build to build, so the balance is trimmed again in each ECO round
+on the routed parasitics. Each knob of the trunk (the register branch's delay
+buffers and root, the pair buffers and the slice gates) in turn keeps its LVT
+cell or takes the RVT twin, whichever leaves the smaller worst offset over the
+four slices at SS and FF. The twins share outline and pins, so no wire moves. An
+RVT cell is slower by about three times as much at SS as at FF, so the trim
+mostly spreads the offsets around zero between the two corners. The ECO session
+reads the slices 4.8 ps (SS) and 3.8 ps (FF) later than the flat timing of the
+same layout, and it takes those figures off before it compares.
+
 The Liberty's own figure, the middle of its shortest and longest clock paths,
 served until release 1.1. Once the arrival SRAMs' read clock came one level
 earlier it read 46 ps under the mean, and slices 1 to 3 arrived 31.5 to 38.9 ps
@@ -729,6 +740,17 @@ while the raw pwr_good is high, so no slice unknown reaches the top even when
 VDD_X is off. scan_en holds the slice clock gates open. There are six chains, each
 on one clock: chain 0 on the top's core_clk, chain 1 on cfg_clk and chains 2 to 5
 in slices 0 to 3.
+
+The slice's chain is stitched by location after placement and again leaf by leaf
+once the clock tree exists, so only the hops between leaves cross a clock skew.
+It starts on the leaf with the earliest clock. The top reaches a slice's scan_in
+from the tester's half period and across most of the die, which leaves that input
+the least setup slack of any slice input in the flat timing at 1 GHz. Its hold at
+the first flop is therefore met with plain BUFx2 cells behind the port buffer
+(about 30 ps each at SS) instead of an HB4xp67 (136 ps at SS in the chip). Every
+other hold-delay cell behind a slice input stands behind that input's port
+buffer, because the slice's Liberty constraints are written for an ideal edge at
+the pin and a delay cell at the pin is slowed by the top's real edge.
 
 Floorplan
 =========
@@ -1494,4 +1516,11 @@ These are known gaps of the verification, kept in view rather than hidden.
 * While fires are in flight, the model's bound often leaves bit 1 of an ERROR
   read free, because it counts every fire not yet dispatched against its engine.
   In the pwrloss run, 16 of 25 ERROR reads leave it free.
-
+* The slice's Liberty gives scalar setup and hold constraints at its inputs,
+  written for an ideal edge at the pin, so the top's own timing does not see how
+  the top's edge there slows the slice's first cell. Each input's first cell is
+  its port buffer, which bounds the error, and only the flat timing reads it in
+  full.
+* The ECO's clock trim takes off a fixed difference between its own reading
+  and the flat timing (4.8 ps at SS, 3.8 ps at FF), measured on release 1.5's
+  layout. Its cause was not traced, and only the flat timing judges the result.

@@ -116,8 +116,24 @@ proc scan_chain_by_leaf {scan_in scan_out column_width} {
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         lappend order [list $x $y $leaf $flops]
     }
+    set order [scan_serpentine $order $column_width]
+
+    # first leaf: earliest clock
+    # The port's own path into the first flop gets no hold-delay cell only if that flop's clock comes early, so the
+    # serpentine starts on the leaf with the earliest arrival at any corner and wraps round to the leaf before it.
+    set first 0
+    set earliest 1e9
+    foreach leaf $order index [lsearch -all $order *] {
+        set pin [get_pins [lindex $leaf 3 0 2]/CLK]
+        set arrival [get_property $pin arrival_min_rise]
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set first $index
+        }
+    }
+    set order [concat [lrange $order $first end] [lrange $order 0 [expr {$first - 1}]]]
     set chain {}
-    foreach leaf [scan_serpentine $order $column_width] {
+    foreach leaf $order {
         lappend chain {*}[lmap flop [scan_serpentine [lindex $leaf 3] $column_width] {lindex $flop 3}]
     }
     if {[string match *meta* [[lindex $chain end] getName]]} {
@@ -148,7 +164,9 @@ proc scan_chain_by_leaf {scan_in scan_out column_width} {
         odb::dbNet_destroy $net
         incr removed
     }
-    puts "scan_chain_by_leaf: [llength $chain] flops on [dict size $leaves] leaves, $removed scan buffers removed"
+    puts [format "scan_chain_by_leaf: %d flops on %d leaves from %s (clock %.1f ps), %d scan buffers removed" \
+        [llength $chain] [dict size $leaves] [[lindex $chain 0] getName] $earliest $removed]
+    return [lindex $chain 0]
 }
 
 # Points {x y name ...} in columns of column_width, alternately up and down.

@@ -116,15 +116,49 @@ foreach sram $srams {
 }
 detailed_placement
 
-# SCAN CHAIN
-scan_chain_by_leaf scan_in scan_out 10.0
-
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SCAN CHAIN
+set first_flop [scan_chain_by_leaf scan_in scan_out 10.0]
+estimate_parasitics -placement
+
+# SCAN INPUT HOLD
+# The top reaches scan_in from the tester's budget and across the die, so this input has the least setup slack of
+# any slice input in the chip at 1 GHz. Its hold at the first flop is met here with plain buffers, about 30 ps each
+# at SS, where hold repair would put a 136 ps HB4xp67. The 10 ps above the repair margin cover the routed wire.
+set scan_si [get_pins [$first_flop getName]/SI]
+set scan_delays 0
+while {[get_property $scan_si slack_min] < $hold_margin + 10} {
+    if {[incr scan_delays] > 4} { error "clock: scan_in hold at [$first_flop getName] not met with 4 buffers" }
+    set si [$first_flop findITerm SI]
+    set input [$si getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_buffer] scan_in_delay_$scan_delays]
+    set output [odb::dbNet_create $block scan_in_delay_${scan_delays}_net]
+    [$buffer findITerm A] connect $input
+    $si disconnect
+    $si connect $output
+    [$buffer findITerm Y] connect $output
+    lassign [$first_flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
+puts [format "clock: scan_in reaches %s through %d delay buffers, hold slack %.1f ps" [$first_flop getName] \
+    $scan_delays [get_property $scan_si slack_min]]
+
+# PORT NETS
+# Each input keeps its port buffer as the only load on its port net, so hold repair puts its delay cells behind
+# that buffer. The Liberty's constraints are written for an ideal edge at the pin, and a hold-delay cell at the
+# pin itself is slowed by the top's real edge: on scan_in it read 136 ps in the chip against 100 ps in the slice.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    [$bterm getNet] setDoNotTouch 1
+}
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at the fast one in the same pass.
