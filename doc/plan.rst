@@ -747,10 +747,14 @@ It starts on the leaf with the earliest clock. The top reaches a slice's scan_in
 from the tester's half period and across most of the die, which leaves that input
 the least setup slack of any slice input in the flat timing at 1 GHz. Its hold at
 the first flop is therefore met with plain BUFx2 cells behind the port buffer
-(about 30 ps each at SS) instead of an HB4xp67 (136 ps at SS in the chip). Every
-other hold-delay cell behind a slice input stands behind that input's port
-buffer, because the slice's Liberty constraints are written for an ideal edge at
-the pin and a delay cell at the pin is slowed by the top's real edge.
+(about 30 ps each at SS) instead of an HB4xp67 (136 ps at SS in the chip). The
+other hold-delay cells behind the configuration, control and scan inputs stand
+behind each input's port buffer, because the slice's Liberty constraints are
+written for an ideal edge at the pin and a delay cell at the pin is slowed by the
+top's real edge. The token inputs keep theirs at the pin. Behind the buffer they
+gave those 168 inputs about 6 ps less minimum delay at FF, the top made that up
+with 267 more HB4xp67 in the west strip, and the strip's VDD drop at 1 GHz rose
+over the top's 1.9%.
 
 Floorplan
 =========
@@ -1518,9 +1522,11 @@ These are known gaps of the verification, kept in view rather than hidden.
   In the pwrloss run, 16 of 25 ERROR reads leave it free.
 * The slice's Liberty gives scalar setup and hold constraints at its inputs,
   written for an ideal edge at the pin, so the top's own timing does not see how
-  the top's edge there slows the slice's first cell. Each input's first cell is
-  its port buffer, which bounds the error, and only the flat timing reads it in
-  full.
+  the top's edge there slows the slice's first cells. The flat timing of
+  commit 5657ecf read a configuration input's port buffer and the delay cell
+  behind it 26 ps slower in the chip than the Liberty has them (the top's edge
+  at that pin is 80 ps at SS), and a token input's delay cell at the pin about
+  36 ps slower. Only the flat timing reads this in full.
 * The ECO's clock trim takes off a fixed difference between its own reading
   and the flat timing (4.8 ps at SS, 3.8 ps at FF), measured on release 1.5's
   layout. Its cause was not traced, and only the flat timing judges the result.
