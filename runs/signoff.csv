@@ -10,19 +10,19 @@ fathom_nx,bench_token_rate,1
 fathom_nx,bench_value_write_latency_max,8
 fathom_nx,bench_value_write_latency_min,8
 fathom_nx,bench_value_write_latency_samples,9264
-fathom_nx,cell_area_um2,1521.47
+fathom_nx,cell_area_um2,1553.31
 fathom_nx,core_area_um2,38846.5
 fathom_nx,die_area_um2,40604.7
 fathom_nx,excepted_endpoints,24
 fathom_nx,exceptions,14
-fathom_nx,hold_slack_ns,0.010158
+fathom_nx,hold_slack_ns,0.010041
 fathom_nx,max_delays_ns,1.176
 fathom_nx,period_ns,1.176
-fathom_nx,power_mw,98.9518
-fathom_nx,setup_slack_ns,0.117775
+fathom_nx,power_mw,99.0113
+fathom_nx,setup_slack_ns,0.129211
 fathom_nx,synth_cells,7754
 fathom_nx,timed_endpoints,15233
-fathom_nx,wire_length_um,175503
+fathom_nx,wire_length_um,174946
 fathom_nx_1ghz,bench_cycles,10856
 fathom_nx_1ghz,bench_dispatch_latency_max,11
 fathom_nx_1ghz,bench_dispatch_latency_min,11
@@ -34,19 +34,19 @@ fathom_nx_1ghz,bench_token_rate,1
 fathom_nx_1ghz,bench_value_write_latency_max,8
 fathom_nx_1ghz,bench_value_write_latency_min,8
 fathom_nx_1ghz,bench_value_write_latency_samples,9264
-fathom_nx_1ghz,cell_area_um2,1521.47
+fathom_nx_1ghz,cell_area_um2,1553.31
 fathom_nx_1ghz,core_area_um2,38846.5
 fathom_nx_1ghz,die_area_um2,40604.7
 fathom_nx_1ghz,excepted_endpoints,24
 fathom_nx_1ghz,exceptions,14
-fathom_nx_1ghz,hold_slack_ns,0.010158
+fathom_nx_1ghz,hold_slack_ns,0.010041
 fathom_nx_1ghz,max_delays_ns,1
 fathom_nx_1ghz,period_ns,1
-fathom_nx_1ghz,power_mw,116.067
-fathom_nx_1ghz,setup_slack_ns,0.029775
+fathom_nx_1ghz,power_mw,116.137
+fathom_nx_1ghz,setup_slack_ns,0.035221
 fathom_nx_1ghz,synth_cells,7754
 fathom_nx_1ghz,timed_endpoints,15233
-fathom_nx_1ghz,wire_length_um,175503
+fathom_nx_1ghz,wire_length_um,174946
 nx_slice,bench_cycles,10856
 nx_slice,bench_dispatch_latency_max,11
 nx_slice,bench_dispatch_latency_min,11
