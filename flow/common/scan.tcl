@@ -120,7 +120,9 @@ proc scan_chain_by_leaf {scan_in scan_out column_width} {
 
     # first leaf: earliest clock
     # The port's own path into the first flop gets no hold-delay cell only if that flop's clock comes early, so the
-    # serpentine starts on the leaf with the earliest arrival at any corner and wraps round to the leaf before it.
+    # leaf with the earliest arrival at any corner goes first and the others keep their serpentine order, so the
+    # chain keeps its end. A chain that ended on a register without reset put an unknown value on scan_out in the
+    # power-cycle simulation.
     set first 0
     set earliest 1e9
     foreach leaf $order index [lsearch -all $order *] {
@@ -131,7 +133,7 @@ proc scan_chain_by_leaf {scan_in scan_out column_width} {
             set first $index
         }
     }
-    set order [concat [lrange $order $first end] [lrange $order 0 [expr {$first - 1}]]]
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
     set chain {}
     foreach leaf $order {
         lappend chain {*}[lmap flop [scan_serpentine [lindex $leaf 3] $column_width] {lindex $flop 3}]
