@@ -752,9 +752,8 @@ other hold-delay cells behind the configuration, control and scan inputs stand
 behind each input's port buffer, because the slice's Liberty constraints are
 written for an ideal edge at the pin and a delay cell at the pin is slowed by the
 top's real edge. The token inputs keep theirs at the pin. Behind the buffer they
-gave those 168 inputs about 6 ps less minimum delay at FF, the top made that up
-with 267 more HB4xp67 in the west strip, and the strip's VDD drop at 1 GHz rose
-over the top's 1.9%.
+gave those 168 inputs about 6 ps less minimum delay at FF, which the top would
+have to make up in the west strip, where its VDD is thinnest.
 
 Floorplan
 =========

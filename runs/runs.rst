@@ -810,3 +810,63 @@ is named in the last column.
      - 0
      - 1,521 um2
      - release
+   * - nx_slice
+     - scan chain from the earliest leaf, scan_in hold by BUFx2, every input behind its port buffer (trial build of 5657ecf)
+     - final; SIGNOFF PASS at both grades
+     - +110.0 (850 MHz), +44.0 (1 GHz)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,093 um2, 313 HB4xp67
+     - flat_scan_balance
+   * - fathom_nx
+     - routed clock trim between LVT and RVT in the ECO rounds, on the trial slice (trial build of 5657ecf)
+     - final; SIGNOFF PASS at 850 MHz, drop failed at 1 GHz (VDD 1.96%); flat setup at 1 GHz +16.3
+     - +123.3 (850 MHz), +35.3 (1 GHz)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,550 um2
+     - flat_scan_balance
+   * - nx_slice
+     - token inputs keep their delay cells at the pin (clean clone of b50b932)
+     - final; SIGNOFF PASS at both grades; power-cycle simulation failed on the chain's end
+     - +103.6 (850 MHz), +37.6 (1 GHz)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,093 um2, 54.93%, 312 HB4xp67
+     - flat_scan_balance
+   * - fathom_nx
+     - the same flow on that slice (clean clone of b50b932)
+     - final; SIGNOFF PASS at both grades after the record; flat setup at 1 GHz +12.3
+     - +129.2 (850 MHz), +35.2 (1 GHz)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,553 um2
+     - flat_scan_balance
+   * - nx_slice
+     - release 1.6: chain from the earliest leaf with its end kept (clean clone of 87e8c99)
+     - final; SIGNOFF PASS at both grades, in one make signoff
+     - +107.4 (850 MHz), +41.4 (1 GHz)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,092 um2, 54.92%, 312 HB4xp67
+     - flat_scan_balance
+   * - fathom_nx
+     - release 1.6: routed clock trim on the release 1.6 slice (clean clone of 87e8c99)
+     - final; SIGNOFF PASS at both grades, in one make signoff; flat setup at 1 GHz +29.1
+     - +129.7 (850 MHz), +31.0 (1 GHz)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,555 um2
+     - release

@@ -125,4 +125,6 @@ stage and at global route), and its drop at 1 GHz is 0.41% on VDD and 0.49% on V
 give SIGNOFF PASS with the release bars.
 
 Not checked on the way: the first layout's utilization and 850 MHz timing, and the reset tree's sign-off
-timing. The release figures of both levels are in the release record.
+timing. Release 1.5 missed the flat timing check at both grades. Release 1.6 changes the slice's scan chain and
+input cells and the top's clock trim for it (``runs/flat_scan_balance.rst``), and its figures are in the release
+record.

@@ -156,8 +156,8 @@ puts [format "clock: scan_in reaches %s through %d delay buffers, hold slack %.1
 # delay cells behind that buffer. The Liberty's constraints are written for an ideal edge at the pin, and a
 # hold-delay cell at the pin itself is slowed by the top's real edge: on scan_in it read 136 ps in the chip
 # against 100 ps in the slice. The token inputs keep their delay cells at the pin. Behind the buffer those cells
-# gave the 168 token inputs about 6 ps less minimum delay at FF, which the top made up with 267 more HB4xp67 in
-# the west strip, and the strip's VDD drop at 1 GHz rose from 1.70% to 1.96%, over the top's 1.9%.
+# gave the 168 token inputs about 6 ps less minimum delay at FF, which the top has to make up in the west strip,
+# where its VDD is thinnest.
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
     if {[string match tok_* [$bterm getName]]} continue

@@ -11,7 +11,8 @@ The block has two levels. The slice (`nx_slice`) is hardened once and placed fou
 rail VDD_X. The top (`fathom_nx`) stays on VDD and holds the fire merge, dispatch table, ready queues,
 AXI4-Lite configuration, power sequencer and the clamps on every slice output. One layout of each level
 serves both grades: the flow builds it at 1 GHz, and each grade signs it off with its own period. The table
-gives release 1.5, which has the scoreboard's revised fire rule in the RTL and both levels laid out again.
+gives release 1.6, which has the scoreboard's revised fire rule in the RTL and both levels laid out again, and
+which a clean clone signed off at both grades in one run of `make signoff`.
 
 ![Routed top level](runs/fathom_nx_route.png)
 
@@ -22,17 +23,17 @@ gives release 1.5, which has the scoreboard's revised fire rule in the RTL and b
 | Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | 1.00 | bench `single_port` |
 | Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | 8 in 9,264 of 9,264 (bench at 1.000 ns) | sign-off goals, `make latency` |
 | Dispatch after completing token, without contention | 9 to 14 cycles | 11 in 512 of 512 | 11 | `make latency`, sign-off goals |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 (release 1.4: 25 ps at 1 GHz) | +110.5 ps | +44.5 ps | sign-off of each grade |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 (release 1.4: 25 ps at 1 GHz) | +107.4 ps | +41.4 ps | sign-off of each grade |
 | Slice hold slack, FF | >= 0 (release 1.4: 8 ps) | +9.0 ps | +9.0 ps | sign-off of each grade |
-| Top setup slack, SS | >= 0 (release 1.4: 25 ps in func at 1 GHz) | +117.8 ps (func), +117.8 ps (xoff), +979.7 ps (shift) | +29.8 ps (func), +29.8 ps (xoff), +803.7 ps (shift) | sign-off of each grade |
-| Top hold slack, every mode, FF | >= 0 (release 1.4: 8 ps) | +10.2 ps | +10.2 ps | sign-off of each grade |
-| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip (release 1.4: tolerate 55 ps) | tolerates 63.5 ps | tolerates 63.5 ps | `make crossing-margin` |
-| Flat timing across both levels | >= 0 (release 1.4: hold 5 ps, setup 20 ps at 1 GHz) | setup +82.2 ps, hold +9.0 ps | **setup -5.8 ps (scan_in[2] into slice 0's first scan flop, func and xoff), open**, hold +9.0 ps | `make flat-timing` |
-| Slice clock arrival against the top's | within 30 ps (release 1.4: 15 ps, spread 10 ps) | +6.3 to +7.4 ps (SS), **+16.5 to +17.7 ps (FF), open against 15 ps**, spread 1.2 ps | same layout | `make flat-timing` |
-| Static IR drop, slice (VDD, VSS) | <= 0.5% | 0.35%, 0.42% | 0.41%, 0.49% | sign-off of each grade |
-| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% (release 1.4: VSS at 1 GHz 1.85%) | 1.45%, 1.17%, 1.48% | 1.70%, 1.38%, 1.74% | sign-off of each grade |
-| Power at the workload, TT | none | slice 18.5 mW, top 99.0 mW | slice 21.6 mW, top 116.1 mW | sign-off power |
-| Slice utilization | 53% (release 1.4: at most 55.6%, 466 hold-delay cells) | outline drawn at 53% at RTL freeze; the final layout reads 54.91% with 304 HB4xp67 | same layout | `make utilization` |
+| Top setup slack, SS | >= 0 (release 1.4: 25 ps in func at 1 GHz) | +129.7 ps (func), +136.0 ps (xoff), +980.7 ps (shift) | +31.0 ps (func), +31.0 ps (xoff), +804.7 ps (shift) | sign-off of each grade |
+| Top hold slack, every mode, FF | >= 0 (release 1.4: 8 ps) | +10.1 ps | +10.1 ps | sign-off of each grade |
+| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip (release 1.4: tolerate 55 ps) | tolerates 68.6 ps | tolerates 68.6 ps | `make crossing-margin` |
+| Flat timing across both levels | >= 0 (release 1.4: hold 5 ps, setup 20 ps at 1 GHz) | setup +119.2 ps, hold +9.0 ps | setup +29.1 ps, hold +9.0 ps | `make flat-timing` |
+| Slice clock arrival against the top's | within 30 ps (release 1.4: 15 ps, spread 10 ps) | -13.6 to -11.7 ps (SS), +10.5 to +11.5 ps (FF), spread 1.8 ps | same layout | `make flat-timing` |
+| Static IR drop, slice (VDD, VSS) | <= 0.5% | 0.34%, 0.41% | 0.40%, 0.48% | sign-off of each grade |
+| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% (release 1.4: VSS at 1 GHz 1.85%) | 1.61%, 1.17%, 1.48% | 1.89%, 1.38%, 1.74% | sign-off of each grade |
+| Power at the workload, TT | none | slice 18.5 mW, top 99.1 mW | slice 21.6 mW, top 116.2 mW | sign-off power |
+| Slice utilization | 53% (release 1.4: at most 55.6%, 466 hold-delay cells) | outline drawn at 53% at RTL freeze; the final layout reads 54.92% with 312 HB4xp67 | same layout | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
 | Spare cells | every flip-flop within 20 um of a cluster | slice 8 clusters, 104 cells, largest distance 18.67 um; top 10 clusters, 142 cells, 19.05 um; none used | same layout | `make spares` |
 | SLVT share | <= 28% per level | slice 0.2%, top 0.0% | same layout | `make slvt-share` |
@@ -51,49 +52,48 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the protocol models in
 `doc/models.rst`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 6ed4ae8, whose flow and RTL are those of 35b6c2e. Later commits add only records and
-documents. It changes one rule of the slice's scoreboard and lays both levels out again over it. A token whose slot is in the partition's mask now fires the partition when the arrival word, with the
-token's bit set, holds every bit of the mask, and a firing token is never a slot error (*Fathom-NX Specification*,
-section Scoreboard). A mask write could leave a word that held the whole new mask, and under the old rule no
-token could then complete or clear it, so that partition and epoch never fired again until a power-down. Rounds
-without a mask write behave as before. The reference model and the scoreboard's Murphi model follow the new rule,
-and the testbench's config run has both cases of the fault, which fail on release 1.4's scoreboard
-(`runs/scoreboard_mask_write.rst`). Fire-rule review rows M1 and M2 are in the design review.
+Release 1.6 has the flow and RTL of commit 87e8c99. The commits after it add records, documents, pictures and one
+corrected comment in the slice's clock script. It changes one rule of the slice's scoreboard and lays both levels
+out again over it. A token whose slot is in the partition's mask now fires the partition when the arrival word,
+with the token's bit set, holds every bit of the mask, and a firing token is never a slot error (*Fathom-NX
+Specification*, section Scoreboard). A mask write could leave a word that held the whole new mask, and under the
+old rule no token could then complete or clear it, so that partition and epoch never fired again until a
+power-down. Rounds without a mask write behave as before. The reference model and the scoreboard's Murphi model
+follow the new rule, and the testbench's config run has both cases of the fault, which fail on release 1.4's
+scoreboard (`runs/scoreboard_mask_write.rst`). Fire-rule review rows M1 and M2 are in the design review.
 
 The layouts changed with it:
 
-- Slice: the outline stays the one fixed at RTL freeze, although the new scoreboard synthesizes 173 cells
-  smaller. Setup is repaired to 35 ps at every stage, because release 1.4's 33 ps on the rst_n paths had come
-  from where the placer put their buffers. The scan chain is stitched again leaf by leaf once the clock tree
-  stands, which took the hold-delay cells from 482 to 304. The routed ECO takes the top's DRT-1231 fallback,
-  which routes every data net again with the clock wires kept.
-- Top: the fire merge region and the slice output buffers of commit 8a0e632 (`runs/fire_merge_region.rst`), which
-  release 1.4 did not hold, and tile-line moves that keep a region's cells inside their region.
+- Slice: the outline stays the one fixed at RTL freeze. Setup is repaired to 35 ps at every stage. The scan chain
+  is stitched again leaf by leaf once the clock tree stands, starting on the leaf with the earliest clock, and
+  scan_in meets its hold at the first flop through one BUFx2 instead of a 136 ps HB4xp67. Hold-delay cells behind
+  the configuration, control and scan inputs stand behind each input's port buffer. The routed ECO takes the
+  DRT-1231 fallback, which routes every data net again with the clock wires kept.
+- Top: the fire merge region and slice output buffers of commit 8a0e632 (`runs/fire_merge_region.rst`),
+  tile-line moves that keep a region's cells inside it, and a trim of the clock trunk in every ECO round on the
+  routed parasitics, between each knob's LVT and RVT twin, which brought the slices inside 15 ps of the top's
+  mean at both corners (`runs/flat_scan_balance.rst`).
 
-A clean clone at 35b6c2e, with the locked files beside it, ran `make signoff THREADS=12` into an empty build
-folder. While it built the top, the slice's rows of `runs/signoff.csv` were recorded in the same clone (`signoff
-run --record` on nx_slice and nx_slice_1ghz, SIGNOFF PASS), and the clone was moved to c64b00a, which adds only
-those rows and run records. make then gave SIGNOFF PASS for nx_slice, and fathom_nx failed on the record check
-alone: its cell area lay 2.6% above the rows from the working build of 8a0e632, so make stopped with exit status
-2. In the same clone, on the same databases, the top's rows were recorded again (SIGNOFF PASS at both grades),
-the clone was moved on to 6ed4ae8, which adds only those rows, the pending list and pictures, and the rest of the
-sign-off was run by hand. The floorplan check and the power-cycle, scan-shift and four-state reset simulations
-pass, and every project check passes at both grades except flat timing, which is open (below). `signoff run
---release` passed on all four configurations in the same clone. `make handoff` built the 54 views of both grades, with a manifest naming 6ed4ae8 on a clean
-tree and 30 plain SDC files that read back with the committed SDC's slacks. A clean clone's `make signoff` has
-therefore not run from start to end in one pass. The records are in `runs/release.rst`.
+A clean clone at 87e8c99, with the locked files beside it, ran `make signoff THREADS=12` into an empty build
+folder from 19:28 to 20:42, and make ended with exit status 0. It gave SIGNOFF PASS on nx_slice, fathom_nx,
+nx_slice_1ghz and fathom_nx_1ghz, the record check passing against the rows of 643db53, and every project check
+passed at both grades: the floorplan check, the power-cycle, scan-shift and four-state reset simulations, flat
+timing, SLVT share, utilization, clock report, crossing margin, latency and spares. `signoff run --release` and
+`make handoff` ran afterwards in the same clone (`runs/release.rst`).
 
-Flat timing is open at both grades (tb/pending): the slices reach the top's mean clock arrival +16.5 to +17.7 ps
-late at FF against release 1.4's 15 ps bound, and at 1 GHz flat setup reads -5.8 ps from scan_in[2] into slice 0's
-first scan flop, through a 136 ps hold-delay cell that the slice's repair put behind its scan_in. Each level alone
-meets its timing at both grades.
+The clean clone of b50b932 before it failed the record check on the top's cell area and, once the top's rows
+were recorded and make ran again, the power-cycle simulation, because the slice's scan chain then ended on a
+register without reset. Its flat setup at 1 GHz read +12.3 ps against the 20 ps margin. A clone of 643db53 was
+stopped during its build once that fault was found, and the trial build of 5657ecf read 1.96% of VDD drop at
+1 GHz (`runs/flat_scan_balance.rst`).
 
 ## Earlier releases
 
 | release | commit | content | record |
 |---|---|---|---|
+| 1.5 | 6ed4ae8 | the scoreboard's revised fire rule, both levels laid out again; flat timing open, and no clean clone's make signoff in one pass | `runs/release.rst`, `runs/scoreboard_mask_write.rst` |
 | 1.4 | 34b3c2d | revision 1.3 folded into the RTL, top clock trunk, slice SRAM clock feeds; the top's 1 GHz setup goal and the flat timing margins were open | `runs/release.rst`, `runs/top_clock_trunk.rst` |
 | 1.3 | e7ba812 | release 1.2 with the metal-only ECO that adds ERROR.queue_full | `runs/eco_queue_full.rst` |
 | 1.2 | 6ed5892 | spare cells in both levels, two M5 straps against the top's VSS drop | `runs/spares.rst`, `runs/top_vss_drop.rst` |
@@ -128,7 +128,7 @@ grade beside the shared views. These changes brought it to the sign-off command'
   slice clock gates are ICGx5, and each slice's scan input is driven by a BUFx6f. This closed the flat timing
   check (`runs/flat_timing_clock.rst`).
 
-The cfg_clk to core_clk contract stays at 40 ps for both grades. Release 1.5's layout tolerates 63.5 ps, set by the
+The cfg_clk to core_clk contract stays at 40 ps for both grades. Release 1.6's layout tolerates 68.6 ps, set by the
 hold side of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
 
 ## What stays open
@@ -140,14 +140,20 @@ hold side of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, se
 - The trunk's tracks are not reserved before placement as planned. The trunk is routed after the global route's
   repairs, since routed first it read as ideal wires in every later estimate, so global route counts its demand on
   the stock layers (`runs/top_clock_trunk.rst`).
-- Flat timing at both grades (tb/pending): the slices arrive +16.5 to +17.7 ps after the top's mean at FF against
-  release 1.4's 15 ps bound, and flat setup at 1 GHz reads -5.8 ps from scan_in[2] into slice 0's first scan flop,
-  behind a 136 ps hold-delay cell on the slice's scan_in. Neither has had an attempt at its cause yet.
+- The slice's Liberty has its input constraints for an ideal edge at the pin, so the top alone reads paths into
+  a slice more hopefully than the flat timing: +35.2 ps against +12.3 ps at 1 GHz in the clone of b50b932, on a
+  cfg_clk to core_clk path into slice 3. Release 1.6 reads +29.1 ps flat, but the margin rests on how the top's
+  hold repair lays out those paths. A slow view written at the top's 80 ps edge closed most of that gap in a
+  probe (`runs/flat_scan_balance.rst`), and no layout uses it yet.
+- The top's hold repair on the 168 token inputs sits at the edge of its margin, so a few picoseconds of the tree
+  stage's estimate decide whether each input takes an HB4xp67 in the west strip. The clones of this work put 655
+  and 661 such cells there against release 1.5's 401, and the strip's VDD drop at 1 GHz is 1.89% against 1.9%.
 - Both levels' routed ECOs can stop with DRT-1231 on a pin that the ECO did not touch. The top moves cells off the
   router's tile lines after placement, the slice does not, and both then route every data net again with the
-  clock wires kept. Release 1.5's slice took that fallback.
-- Margins that are still thin: the slice's VSS drop at 1 GHz (0.49% against 0.5%), the slice's hold (+9.0 ps) and
-  the top's (+10.2 ps), and the crossing's tolerance (63.5 ps against release 1.4's 55 ps).
+  clock wires kept. Release 1.6's slice took that fallback.
+- Margins that are still thin: the top's VDD drop at 1 GHz (1.89% against 1.9%), the slice's VSS drop at 1 GHz
+  (0.48% against 0.5%), the slice's hold (+9.0 ps) and the top's (+10.1 ps), and the slices' clock arrival at SS
+  (-13.6 ps against 15 ps).
 - Every figure that passes through an SRAM rests on the kit's typical-only views and is an estimate, and the
   GDS holds stand-in cells for the SRAMs, which the real layout replaces by cell name (*Fathom-NX Integration
   Notes*, section SRAM layout). The merged GDS must be checked again.
