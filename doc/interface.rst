@@ -376,7 +376,9 @@ The top launches cfg_req for one cycle at edge r, with cfg_we, cfg_addr and
 cfg_wdata. The slice registers it at r+1, accesses its SRAM or register at r+2,
 and launches cfg_ack for one cycle with cfg_rdata at r+3. The top captures them
 at r+4 and sends no new request before that. A mask access takes the mask SRAM
-at r+2 and the scoreboard's head read waits one cycle. The slice gives no ack
+at r+2 and the scoreboard's head read waits one cycle, and after a mask write
+two more for the re-evaluation of both epochs (*Fathom-NX Specification*,
+section Re-evaluation after a mask write). The slice gives no ack
 while rst_n is low.
 
 Registers
@@ -588,11 +590,19 @@ Mask write and tokens to one partition
   it. The configuration access goes first in a cycle in which both want it. A
   token accepted after the write's B handshake sees the new mask. A token whose
   fire or slot error was already visible in FIRES or SLOT_ERRORS before the
-  write was taken saw the old one. For any other token the order is free. A mask
-  write never changes an arrival word and never fires a partition by itself.
-  When the arrival word of a partition and epoch already holds every bit of the
-  new mask, the next token of that partition and epoch whose slot is in the new
-  mask fires it, counts in FIRES and not in SLOT_ERRORS, and clears the word.
+  write was taken saw the old one. For any other token the order is free.
+
+  After the write the slice re-evaluates the partition in epoch 0 and then in
+  epoch 1, ahead of every token still waiting in it. An epoch whose arrival
+  word holds every bit of the non-zero new mask fires once. FIRES counts it,
+  SLOT_ERRORS does not, the word is cleared, and its dispatch follows as for a
+  fire from a token. When the slice's fired-partition buffer has room, both
+  fires are counted in FIRES by the B handshake, and without contention their
+  dispatches are launched no later than the eighth core_clk edge after it. A token
+  of the open round whose slot the new mask dropped is a slot error. The next
+  round of that partition and epoch starts from a cleared word and fires on its
+  own last token. No arrival word is left holding every bit of a non-zero mask
+  without a fire.
 
 Dispatch-table configuration and lookups
   A waiting configuration access gets the next table cycle and lookups skip it.

@@ -138,13 +138,45 @@ buffer at edge s+2. Back-to-back tokens to one partition therefore merge without
 a stall, including a token that follows a fire of its own partition.
 
 The mask SRAM is single-port. A configuration access takes it at its own edge and
-the skid head's read waits one cycle. A mask write does not re-evaluate any
-arrival word. While the mask stays the same, a word holds only bits of the mask
-and never all of them, so the token that sets the last bit fires. After a mask
-write a word may hold bits outside the new mask, which the fire test ignores and
-a fire clears. It may also already hold every bit of the new mask. The next token
-of that partition and epoch whose slot is in the new mask then fires it, and it
-is not a slot error even when its bit is already set.
+the skid head's read waits one cycle. While the mask stays the same, a word holds
+only bits of the mask and never all of them, so the token that sets the last bit
+fires.
+
+Re-evaluation after a mask write
+--------------------------------
+
+A mask write can leave an arrival word that already holds every bit of the new
+mask, because the write dropped the slots that the open round still lacked. No
+token of that round is then left to fire it. Every mask write that the slice
+performs therefore queues a re-evaluation of its partition, first in epoch 0 and
+then in epoch 1.
+
+* A re-evaluation goes through the merge stage like a tag, ahead of the skid
+  head, which waits until the queue is empty. It needs room in the
+  fired-partition buffer, as a tag does.
+* It reads the arrival word and the new mask and sets no slot bit. It fires when
+  the mask is non-zero and the word holds every bit of it. The fire writes zero,
+  counts in FIRES and enters the fired-partition buffer like a fire from a token.
+* Otherwise it writes the word back unchanged. It is never a slot error.
+* The bypass works for it as for a tag, so a token merged in the cycle before
+  it is seen.
+
+With the mask SRAM written at edge w, the two re-evaluations read at edges w+1
+and w+2 when the buffer has room, and their fires load the fire register at
+w+2 and w+3. A token still in the merge stage at edge w was read with the old
+mask and is merged before the re-evaluation reads its word.
+
+A mask write performed while an earlier re-evaluation still waits for room turns
+the queue into one pass over all 256 partitions and epochs of the slice,
+starting at the waiting one, so that no waiting partition is lost. The pass holds
+the skid head for 256 merge cycles, each with room. It can only start while the
+fired-partition buffer lacks room, because with room both re-evaluations are done
+two edges after the write and the next configuration access comes four edges
+after the last.
+
+After its re-evaluation no word holds every bit of a non-zero mask, so a token
+never finds such a word. A word may still hold bits outside the new mask. The
+fire test ignores them and a fire clears them.
 
 Skid buffer and ready
 ---------------------
@@ -209,7 +241,8 @@ power-up.
 ``idle`` is a register. It is high only when the run input register is low,
 ``tok_ready`` is low, the input, check and value-path valid bits are clear, the
 skid buffer, scoreboard stages, fired-partition buffer and fire register are
-empty, all 5 fire credits are home and clearing is done.
+empty, no re-evaluation is queued, all 5 fire credits are home and clearing is
+done.
 
 Top
 ===
@@ -373,9 +406,15 @@ Errors
      - as for a parity error
      - PARTITION_ERRORS
    * - slot error (slot bit outside the mask, which includes a zero mask, or
-       already set in a word that does not hold every bit of the mask)
+       already set)
      - value write goes out, arrival word unchanged, no fire
      - SLOT_ERRORS
+   * - mask write after which the arrival word of its partition holds every
+       bit of the non-zero new mask, in either epoch
+     - that epoch fires at the write's re-evaluation, its word is cleared and
+       the fire is dispatched (see Scoreboard). The open round's tokens outside
+       the new mask are slot errors
+     - FIRES
    * - credit pulse sampled at edge m on an engine at 15, with no pick at edge
        m+1
      - pulse dropped, count stays 15

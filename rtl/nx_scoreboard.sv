@@ -45,8 +45,49 @@ module nx_scoreboard
     end
   end
 
+  // RE-EVALUATION AFTER A MASK WRITE
+  // Each committed mask write queues both epochs of its partition. A write that
+  // finds the previous one still waiting for room turns the queue into a pass over
+  // every partition and epoch, so that no waiting partition is lost.
+  logic       mask_commit;
+  logic       reevaluation_pending;
+  logic       reevaluation_issue;
+  logic [7:0] reevaluation_position;     // {partition, epoch}
+  logic [8:0] reevaluation_count;
+  logic [7:0] next_position;
+  logic [8:0] next_count;
+
+  assign mask_commit = cfg_request && cfg_write && !clearing;
+
+  always_comb begin
+    next_position = reevaluation_position;
+    next_count    = reevaluation_count;
+    if (mask_commit && reevaluation_pending) begin
+      next_count = 9'd256;
+    end else if (mask_commit) begin
+      next_position = {cfg_address, 1'b0};
+      next_count    = 9'd2;
+    end else if (reevaluation_issue) begin
+      next_position = reevaluation_position + 1'b1;
+      next_count    = reevaluation_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reevaluation_pending  <= 1'b0;
+      reevaluation_position <= '0;
+      reevaluation_count    <= '0;
+    end else begin
+      reevaluation_pending  <= (next_count != '0);
+      reevaluation_position <= next_position;
+      reevaluation_count    <= next_count;
+    end
+  end
+
   // HEAD READ (EDGE S)
   logic                   merge_valid;
+  logic                   merge_reevaluation;
   logic [6:0]             merge_partition;
   logic [SLOT_WIDTH-1:0]  merge_slot;
   logic                   merge_epoch;
@@ -55,58 +96,71 @@ module nx_scoreboard
   logic [COUNT_WIDTH-1:0] committed;
   logic                   room;
   logic                   issue;
+  logic                   read;
+  logic [6:0]             read_partition;
+  logic                   read_epoch;
   logic                   bypass;
 
   // Count every tag that may still insert, so an insert never finds the buffer full.
   assign committed = COUNT_WIDTH'(fire_buffer_count) + COUNT_WIDTH'(merge_valid) + COUNT_WIDTH'(fire_valid);
   assign room      = (committed < COUNT_WIDTH'(FIRE_DEPTH));
-  assign issue     = head_valid && !cfg_request && room;
-  assign head_pop  = issue;
+
+  // A pending re-evaluation goes ahead of the skid head and holds it.
+  assign issue              = head_valid && !cfg_request && room && !reevaluation_pending;
+  assign reevaluation_issue = reevaluation_pending && !cfg_request && room;
+  assign read               = issue || reevaluation_issue;
+  assign head_pop         = issue;
+
+  assign read_partition = reevaluation_pending ? reevaluation_position[7:1] : head_partition;
+  assign read_epoch     = reevaluation_pending ? reevaluation_position[0]   : head_epoch;
 
   // The SRAM returns the old word when it is written at the edge of the read,
   // so the word being written at this edge is kept and used instead.
-  assign bypass = merge_valid && (merge_partition == head_partition) && (merge_epoch == head_epoch);
+  assign bypass = merge_valid && (merge_partition == read_partition) && (merge_epoch == read_epoch);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       merge_valid <= 1'b0;
     else
-      merge_valid <= issue;
+      merge_valid <= read;
   end
 
   always_ff @(posedge clk) begin
-    merge_partition <= head_partition;
-    merge_slot      <= head_slot;
-    merge_epoch     <= head_epoch;
-    select_bypass   <= bypass;
-    select_read[0]  <= !bypass && !head_epoch;
-    select_read[1]  <= !bypass && head_epoch;
+    merge_reevaluation <= reevaluation_pending;
+    merge_partition    <= read_partition;
+    merge_slot         <= head_slot;
+    merge_epoch        <= read_epoch;
+    select_bypass      <= bypass;
+    select_read[0]     <= !bypass && !read_epoch;
+    select_read[1]     <= !bypass && read_epoch;
   end
 
   // MERGE
-  logic [63:0] arrival_read_data [2];
-  logic [63:0] bypass_word;
-  logic [63:0] old_word;
-  logic [63:0] slot_bit;
-  logic [63:0] merged_word;
-  logic [63:0] write_word;
-  logic        slot_in_mask;
-  logic        slot_already_set;
-  logic        mask_covered;
-  logic        fire;
+  logic [63:0]  arrival_read_data [2];
+  logic [63:0]  bypass_word;
+  logic [63:0]  old_word;
+  logic [127:0] slot_decode;
+  logic [63:0]  slot_bit;
+  logic [63:0]  merged_word;
+  logic [63:0]  write_word;
+  logic         slot_in_mask;
+  logic         slot_already_set;
+  logic         mask_covered;
+  logic         fire;
 
   assign old_word = ({64{select_bypass}} & bypass_word)
                   | ({64{select_read[0]}} & arrival_read_data[0])
                   | ({64{select_read[1]}} & arrival_read_data[1]);
 
-  assign slot_bit         = 64'd1 << merge_slot;
-  assign slot_in_mask     = |(slot_bit & mask_read_data);
+  // A re-evaluation sets no slot bit, since its decode lands in the upper half,
+  // and it tests the mask for any bit at all.
+  assign slot_decode      = 128'd1 << {merge_reevaluation, merge_slot};
+  assign slot_bit         = slot_decode[63:0];
+  assign slot_in_mask     = merge_reevaluation ? |mask_read_data : |(slot_bit & mask_read_data);
   assign slot_already_set = |(slot_bit & old_word);
   assign merged_word      = old_word | (slot_bit & mask_read_data);
   assign mask_covered     = ((mask_read_data & ~merged_word) == '0);
 
-  // A mask write can leave the word holding every bit of the new mask, or more,
-  // so a word that covers the mask fires on any token inside the mask.
   assign fire             = merge_valid && slot_in_mask && mask_covered;
   assign write_word       = (fire || clearing) ? '0 : merged_word;
 
@@ -122,8 +176,8 @@ module nx_scoreboard
   for (genvar epoch = 0; epoch < 2; epoch++) begin : g_arrival
     nx_sram_1r1w_128x64 u_arrival (
       .clk           (clk),
-      .read_enable   (issue && (head_epoch == epoch[0])),
-      .read_address  (head_partition),
+      .read_enable   (read && (read_epoch == epoch[0])),
+      .read_address  (read_partition),
       .read_data     (arrival_read_data[epoch]),
       .write_enable  (clearing || (merge_valid && (merge_epoch == epoch[0]))),
       .write_address (arrival_write_address),
@@ -138,7 +192,7 @@ module nx_scoreboard
   logic [63:0] mask_write_data;
 
   // Clearing owns the port, so a configuration access during clearing is dropped.
-  assign mask_enable     = clearing || cfg_request || issue;
+  assign mask_enable     = clearing || cfg_request || read;
   assign mask_write      = clearing || (cfg_request && cfg_write);
   assign mask_write_data = clearing ? '0 : cfg_write_data;
 
@@ -148,7 +202,7 @@ module nx_scoreboard
     else if (cfg_request)
       mask_address = cfg_address;
     else
-      mask_address = head_partition;
+      mask_address = read_partition;
   end
 
   nx_sram_1rw_128x64 u_mask (
@@ -167,7 +221,7 @@ module nx_scoreboard
       slot_error <= 1'b0;
     end else begin
       fire_valid <= fire;
-      slot_error <= merge_valid && !fire && (!slot_in_mask || slot_already_set);
+      slot_error <= merge_valid && !merge_reevaluation && !fire && (!slot_in_mask || slot_already_set);
     end
   end
 
@@ -176,6 +230,6 @@ module nx_scoreboard
     fire_epoch     <= merge_epoch;
   end
 
-  assign busy = merge_valid || fire_valid;
+  assign busy = reevaluation_pending || merge_valid || fire_valid;
 
 endmodule
