@@ -54,6 +54,301 @@ crossing keeps at least 15 ps of hold over the contract. The contract stays at
 and release 1.3, whose ERROR.queue_full flag was wired in metal from spare cells
 with no delay cell on its crossing, 44.9 ps.
 
+Resets
+======
+
+core_rst_n and cfg_rst_n are active low and may be asserted and released
+asynchronously. Each must stay low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum low time
+     - Effect alone
+   * - core_rst_n
+     - 8 core_clk cycles
+     - Slices powered down (pwr_req low), queues, credits and control registers
+       cleared, tokens in flight lost. The dispatch table keeps its contents.
+   * - cfg_rst_n
+     - 4 cfg_clk cycles
+     - AXI interface to idle. Traffic is not affected.
+
+After core_rst_n the block starts with VDD_X requested off, so software must
+power it up again.
+
+Regulator
+=========
+
+The slices are on VDD_X, which the board regulator switches. The block drives
+pwr_req from an always-on register and reads pwr_good through a synchronizer, so
+both may be treated as asynchronous. The regulator must meet these rules:
+
+* VDD_X is in regulation whenever pwr_good is high.
+* pwr_good may fall at any time, but VDD_X must stay in regulation for at least
+  8 core_clk cycles (9.4 ns) after pwr_good falls. The block closes its clamps
+  within 5 edges of the fall.
+* pwr_good must fall after pwr_req falls. The block does not raise pwr_req again
+  until it has seen pwr_good low, so a regulator that keeps pwr_good high blocks
+  the next power-up.
+* pwr_req is held high whenever scan_mode is high.
+
+VDD and VDD_X are both 0.7 V nominal and share VSS.
+
+Bring-up and power-down
+=======================
+
+Masks are held in slice SRAMs on VDD_X and are cleared at every power-up. They
+must be loaded after every power-up and before CTRL.start.
+
+#. Write ENGINE_CREDIT for every engine and every dispatch-table entry in use.
+   Table entries are written low half first, and the high-half write commits
+   the entry.
+#. Set CTRL.power and wait until STATUS.state reads ON (4).
+#. Write the expected-input mask of every partition in use.
+#. Set CTRL.start. Token ports become ready a few cycles later.
+
+For an orderly power-down, clear CTRL.power and wait until STATUS.state reads
+OFF (0). Every token accepted before that has its value write, and every fired
+partition has reached the ready queues. A forced power-down (CTRL.force) does not
+wait for the slices to drain, and FLUSHED gives the number of fires dropped from
+the top. Each slice's OCCUPANCY can be read before forcing.
+
+If pwr_good falls while the slices are on, ERROR.pwr_lost is set, FLUSHED counts
+the fires dropped and the block returns to OFF without a core reset. Software
+clears ERROR and powers up again as above.
+
+Credits
+=======
+
+Each engine returns credits on its own bit of credit. A bit high at a rising
+edge returns one credit, and a bit held high returns one at every edge. The
+count starts at the value written to ENGINE_CREDIT, which should be the number of
+dispatches that the engine can hold, at most 15. Credits beyond 15 are dropped.
+disp has no ready, so the engine must take every dispatch that its credits allow.
+
+Value writes have no ready either. The net memory must take one write per port
+in every cycle.
+
+Scan
+====
+
+* scan_mode is static and must be high through every scan test. It holds
+  pwr_req high and lets the raw pwr_good open the clamps, so slice outputs reach
+  the top only while VDD_X is good.
+* The tester waits for pwr_good before it shifts the slice chains.
+* scan_en is the shift enable. It also holds the slice clock gates open.
+* Shift runs at 100 MHz on core_clk and cfg_clk.
+* There are six chains. Chain 0 is the top's core_clk chain, chain 1 the top's
+  cfg_clk chain, and chains 2 to 5 are slices 0 to 3. Their lengths are recorded
+  after scan insertion.
+* scan_mode and scan_en must be low in functional use.
+
+Power domains
+=============
+
+The UPF has two power domains. The top, with its SRAMs, the clamps, the slice
+clock gates and the west strip, is on VDD and always on. The four slices and
+their SRAMs are on VDD_X, which is switched off-chip, so the block has no power
+switch.
+
+* Isolation is ordinary AND logic in the RTL, on VDD, with clamp value 0. The
+  UPF describes it with its enables, so no isolation cell is inserted. The
+  value writes (vw_valid and vw_data) are clamped by iso_enable_vw, each slice's
+  tok_ready by its own bit of iso_enable_ready, and every other slice output by
+  iso_enable_fire. The bits of iso_enable_ready equal iso_enable_fire in every
+  cycle after reset.
+* No level shifter is needed, because both rails are 0.7 V.
+* Nothing is retained. Slice state is lost at every power-down.
+* Signals from the top into the slices are held at their inactive values while
+  VDD_X is off (slice clocks stopped low, rst_n, run, cfg_req and fire_credit
+  low).
+
+Bumps
+=====
+
+Supply bumps sit on a 50 um grid over the block, with VDD_X and VSS over the
+slices, VDD and VSS alternating over the east column and none over the west
+strip. VDD_X bumps are only over the slices, one over each. The final outline
+has 15 bumps (3 VDD, 4 VDD_X, 8 VSS). The bump assignment, with the net and
+position of each bump, is the generated table of the top's flow
+(``bumps.csv``, written by its bump script from the final floorplan), and the
+chip's bump plan must follow it. ``make handoff`` copies it with the other views.
+
+SRAM layout
+===========
+
+The kit has no layout for its SRAMs. Each level's GDS therefore holds a
+stand-in cell for every SRAM, named as the macro, which draws the macro's LEF
+pins on M4 (GDS layer 40, datatype 0) and nothing else. The cells are the same
+in the slice's GDS and in the top GDS, and no SRAM shape lies in the nx_slice or
+fathom_nx cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 27 16 16 16
+
+   * - Cell
+     - Placed in
+     - Signal pins
+     - Supply rails
+     - Shapes
+   * - fakeregfile_128x64
+     - nx_slice (2), fathom_nx (2)
+     - 210
+     - 88
+     - 298
+   * - fakeram7_128x64
+     - nx_slice (1)
+     - 138
+     - 56
+     - 194
+   * - fakeram_256x64
+     - fathom_nx (2)
+     - 139
+     - 110
+     - 249
+
+* Signal pins are the LEF's 24 by 24 nm squares at the macro's pin edge. They
+  are drawn because sign-off reads a cell with any metal as layout, not as a
+  black box, and traces every routed pin onto that metal.
+* The VDD and VSS rails are the LEF's 96 nm rails, but they start 64 nm from the
+  pin edge instead of 48 nm. Routed wires end on the signal pins, and the
+  shorter rails keep the 40 nm M4 end spacing (M4.S.2) to them. At the far edge
+  the rails end where the LEF's do.
+
+The real SRAM layout is merged by cell name and replaces the stand-ins. Its
+rails must lie under every via that the M5 straps drop onto them. If they start
+at 48 nm, as in the LEF, they come closer to the routed wire ends than M4.S.2
+allows, so the merged GDS must be checked again for that rule.
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views that chip integration receives under
+``build/handoff``, one folder for each level, and writes a manifest beside them.
+Views that the flow already writes are copied. The top's abstract and Liberty,
+the power-aware netlists, the hand-off Liberty files and the plain SDC files are
+written by stages of their own, which rerun only when the content of an input
+changes, as the flow's stages do. On a finished build the rule therefore reruns
+no flow stage. It fails when any view is missing or empty, or when a plain SDC
+fails its check (see Checks below).
+
+The hand-off holds one top, ``fathom_nx``, and chip integration reads its views.
+It has 54 views, 31 of the top and 23 of the slice. One layout of each level
+serves both grades, so only the plain SDC files come in two sets, at 1,176 ps
+and at 1,000 ps.
+
+fathom_nx
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - How it is written
+   * - GDS
+     - fathom_nx.gds
+     - Streamed from the final DEF, with the slice's GDS merged.
+   * - Abstract
+     - fathom_nx.lef
+     - write_abstract_lef on the final database. Every layer that the block
+       uses (M1 to M9 and the threshold-voltage implants) is blocked over the
+       whole outline. Signal pins stay on their edges, on M4 at west and east
+       and on M5 at north and south. VDD, VDD_X and VSS have one port for each
+       bump of the bump table, made of the M9 strap lengths of the bump's net
+       under its 16 um pad.
+   * - Liberty
+     - fathom_nx_slow.lib, fathom_nx_typical.lib, fathom_nx_fast.lib
+     - write_timing_model, one session for each corner, from the functional
+       SDC without its set_driving_cell line, with propagated clocks, the final
+       parasitics and the slice's Liberty of the same corner. The supply ports
+       are then written as pg_pins with a voltage map.
+   * - Netlist
+     - fathom_nx.v
+     - The final stage's netlist, fill and tap cells included.
+   * - Power-aware netlist
+     - fathom_nx_pg.v
+     - write_verilog -include_pwr_gnd on the final database, with the ports
+       VDD, VDD_X and VSS. The stage first checks that the slices' VDD pins are
+       on VDD_X, every other power pin on VDD and every ground pin on VSS, and
+       stops on any other connection.
+   * - Parasitics
+     - fathom_nx.spef
+     - The final stage's extraction.
+   * - Constraints
+     - fathom_nx_MODE_CORNER.sdc (850 MHz) and fathom_nx_1ghz_MODE_CORNER.sdc
+       (1 GHz) for the modes func, xoff and shift and the corners slow, typical
+       and fast
+     - write_sdc in OpenSTA, in one session for each mode and corner, after the
+       final database, the final parasitics and the committed SDC of the mode
+       are read at that corner and the clocks are propagated, as the flow
+       does after the tree. Every port delay that the committed SDC counts from
+       the mean clock arrival names its reference register with
+       -reference_pin, and no file is sourced. These are the SDC files that the
+       chip reads.
+   * - Committed constraints
+     - committed/fathom_nx_func.sdc, committed/fathom_nx_xoff.sdc,
+       committed/fathom_nx_shift.sdc
+     - The committed SDC of each mode, kept for the written reason of every
+       exception. The chip does not read them.
+   * - UPF
+     - fathom_nx.upf
+     - The committed UPF of both domains.
+   * - Bump table
+     - bumps.csv
+     - The committed table, which the bump script generates from the
+       floorplan.
+
+nx_slice
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - How it is written
+   * - GDS
+     - nx_slice.gds
+     - Streamed from the final DEF.
+   * - Abstract
+     - nx_slice.lef
+     - The slice's views stage, as the top reads it. M1 to M6 and the implants
+       are blocked, and VDD and VSS are the M7 straps.
+   * - Liberty
+     - nx_slice_slow.lib, nx_slice_typical.lib, nx_slice_fast.lib
+     - The slice's views stage, written as the top's are, one session for each
+       corner, from the slice's functional SDC. The supply ports are then written
+       as pg_pins.
+   * - Netlist
+     - nx_slice.v
+     - The final stage's netlist, fill and tap cells included.
+   * - Power-aware netlist
+     - nx_slice_pg.v
+     - As for the top, with the ports VDD and VSS.
+   * - Parasitics
+     - nx_slice.spef
+     - The final stage's extraction.
+   * - Constraints
+     - nx_slice_MODE_CORNER.sdc (850 MHz) and nx_slice_1ghz_MODE_CORNER.sdc
+       (1 GHz) for the modes func and shift and the corners slow, typical and
+       fast
+     - As for the top. These are the SDC files that the chip reads.
+   * - Committed constraints
+     - committed/nx_slice_func.sdc, committed/nx_slice_shift.sdc
+     - As for the top. The chip does not read them.
+   * - UPF
+     - nx_slice.upf
+     - The committed UPF.
+
+The power-cycle record is not part of ``build/handoff``. It is kept in
+*Power-cycle simulation*.
+
 Corners and modes
 -----------------
 
