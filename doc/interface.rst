@@ -596,13 +596,20 @@ Mask write and tokens to one partition
   epoch 1, ahead of every token still waiting in it. An epoch whose arrival
   word holds every bit of the non-zero new mask fires once. FIRES counts it,
   SLOT_ERRORS does not, the word is cleared, and its dispatch follows as for a
-  fire from a token. When the slice's fired-partition buffer has room, both
-  fires are counted in FIRES by the B handshake, and without contention their
-  dispatches are launched no later than the eighth core_clk edge after it. A token
-  of the open round whose slot the new mask dropped is a slot error. The next
-  round of that partition and epoch starts from a cleared word and fires on its
-  own last token. No arrival word is left holding every bit of a non-zero mask
-  without a fire.
+  fire from a token. When the slice's fired-partition buffer has room for two
+  more fires, both are counted in FIRES by the B handshake. Their dispatches,
+  epoch 0 first, are then launched no later than the eighth core_clk edge after
+  it without contention, for which the engine must hold two credits when both
+  epochs fire. A token of the open round whose slot the new mask dropped is a
+  slot error. The next round of that partition and epoch starts from a cleared
+  word and fires on its own last token. No arrival word is left holding every
+  bit of a non-zero mask without a fire.
+
+  A re-evaluation that finds no room waits, and the tokens of that slice wait
+  behind it. A second mask write to the slice while one waits makes the slice
+  re-evaluate every partition in both epochs before it takes a token again. The
+  fires then come in the order of the fired-partition buffer, and a further
+  write during that pass extends it to 256 merge cycles after that write.
 
 Dispatch-table configuration and lookups
   A waiting configuration access gets the next table cycle and lookups skip it.

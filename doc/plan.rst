@@ -138,9 +138,8 @@ buffer at edge s+2. Back-to-back tokens to one partition therefore merge without
 a stall, including a token that follows a fire of its own partition.
 
 The mask SRAM is single-port. A configuration access takes it at its own edge and
-the skid head's read waits one cycle. While the mask stays the same, a word holds
-only bits of the mask and never all of them, so the token that sets the last bit
-fires.
+the skid head's read waits one cycle. While the mask stays the same, a word never
+holds every bit of it, so the token that sets the last bit fires.
 
 Re-evaluation after a mask write
 --------------------------------
@@ -162,17 +161,21 @@ then in epoch 1.
   it is seen.
 
 With the mask SRAM written at edge w, the two re-evaluations read at edges w+1
-and w+2 when the buffer has room, and their fires load the fire register at
-w+2 and w+3. A token still in the merge stage at edge w was read with the old
-mask and is merged before the re-evaluation reads its word.
+and w+2, and their fires load the fire register at w+2 and w+3, when the buffer
+count and the fire register together hold at most FIRE_DEPTH - 2 entries at
+edge w. With one entry less of room, the epoch 1 re-evaluation waits until an
+entry leaves, because the epoch 0 one in the merge stage counts against the room.
+A token still in the merge stage at edge w was read with the old mask and is
+merged before the re-evaluation reads its word.
 
 A mask write performed while an earlier re-evaluation still waits for room turns
 the queue into one pass over all 256 partitions and epochs of the slice,
-starting at the waiting one, so that no waiting partition is lost. The pass holds
-the skid head for 256 merge cycles, each with room. It can only start while the
-fired-partition buffer lacks room, because with room both re-evaluations are done
-two edges after the write and the next configuration access comes four edges
-after the last.
+starting at the waiting one, so that no waiting partition is lost. A further
+write during the pass starts its count again from where it stands, so the pass
+ends 256 merge cycles after the last write, each with room, and it holds the
+skid head until then. It can only start while the fired-partition buffer lacks
+room for both re-evaluations, because otherwise both are done two edges after
+the write and the next configuration access comes four edges after the last.
 
 After its re-evaluation no word holds every bit of a non-zero mask, so a token
 never finds such a word. A word may still hold bits outside the new mask. The

@@ -125,10 +125,12 @@ module nx_scoreboard
       merge_valid <= read;
   end
 
+  // A re-evaluation takes slot 0 rather than the skid head's, which may never have
+  // been written, so that its decode stays known.
   always_ff @(posedge clk) begin
     merge_reevaluation <= reevaluation_pending;
     merge_partition    <= read_partition;
-    merge_slot         <= head_slot;
+    merge_slot         <= reevaluation_pending ? '0 : head_slot;
     merge_epoch        <= read_epoch;
     select_bypass      <= bypass;
     select_read[0]     <= !bypass && !read_epoch;
