@@ -10,7 +10,9 @@ MODEL_SECONDS := 300
 
 # Each reviewed flaw, switched back on, must give its counterexample.
 MODEL_FLAWS := \
-  nx_scoreboard:BYPASS:false:arrival_word_matches_the_reference \
+  nx_scoreboard:BYPASS:false:no_fire_lost_or_doubled \
+  nx_scoreboard:REEVALUATE:false:no_partition_left_holding_its_whole_mask \
+  nx_scoreboard:PASS:false:no_partition_left_holding_its_whole_mask \
   nx_messages:OLD_IDLE:true:orderly_power-down \
   nx_messages:OLD_CLAMP:true:its_value_write_was_clamped \
   nx_messages:OLD_POWER_UP:true:the_regulator_did_not_cause

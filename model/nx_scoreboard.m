@@ -7,16 +7,23 @@ const
   SLOTS: 2;
   SKID: 2;
   FIRE_DEPTH: 2;
-  PENDING: 6;
+  PENDING: FIRE_DEPTH + 2;
+  MASKS: 1 << SLOTS;
+  POSITIONS: PARTITIONS * EPOCHS;
+  CONFIG_GAP: 4;                 -- edges from one mask access to the next
+  FIXED_MASK: 1;                 -- every write to partition 1 gives this value
 
 -- SWITCHES
   BYPASS: true;                  -- false shows the lost arrival bit
+  REEVALUATE: true;              -- false shows the partition that a mask write strands
+  PASS: true;                    -- false shows the waiting re-evaluation that a second write drops
 
 type
   Partition: 0..PARTITIONS-1;
   Epoch: 0..EPOCHS-1;
   Slot: 0..SLOTS-1;
-  Word: 0..(1 << SLOTS) - 1;
+  Word: 0..MASKS-1;
+  Position: 0..POSITIONS-1;      -- partition * EPOCHS + epoch
 
   Tag: record
     partition: Partition;
@@ -33,8 +40,14 @@ type
     skid_count: 0..SKID;
     skid: array [0..SKID-1] of Tag;
 
+    -- mask accesses and the re-evaluation queue
+    config_wait: 0..CONFIG_GAP-1;
+    queue_count: 0..POSITIONS;
+    queue_position: Position;
+
     -- edge s: addresses captured, read data held for the merge
     read_valid: boolean;
+    read_reevaluation: boolean;
     read_tag: Tag;
     read_word: Word;
     read_mask: Word;
@@ -52,7 +65,7 @@ type
     arrival: array [Epoch] of array [Partition] of Word;
     mask: array [Partition] of Word;
 
-    -- reference: arrival words and fires in token order
+    -- reference: arrival words and fires in mask-port order
     expected: array [Epoch] of array [Partition] of Word;
     pending_count: array [Partition] of 0..PENDING;
     pending: array [Partition] of array [0..PENDING-1] of Epoch;
@@ -90,6 +103,11 @@ begin
   return has_slot(mask, k) & covers(merged(word, mask, k), mask);
 end;
 
+function reevaluation_fires(word: Word; mask: Word): boolean;
+begin
+  return mask != 0 & covers(word, mask);
+end;
+
 function merge_input(): Word;
 begin
   if st.bypass then
@@ -98,37 +116,33 @@ begin
   return st.read_word;
 end;
 
+function merge_fires(): boolean;
+begin
+  if st.read_reevaluation then
+    return reevaluation_fires(merge_input(), st.read_mask);
+  end;
+  return fires(merge_input(), st.read_mask, st.read_tag.slot);
+end;
+
 function written(): Word;
 begin
-  if fires(merge_input(), st.read_mask, st.read_tag.slot) then
+  if merge_fires() then
     return 0;
+  end;
+  if st.read_reevaluation then
+    return merge_input();
   end;
   return merged(merge_input(), st.read_mask, st.read_tag.slot);
 end;
 
-function tag_in_flight(p: Partition; e: Epoch): boolean;
+function in_merge(p: Partition; e: Epoch): boolean;
 begin
-  if st.read_valid & st.read_tag.partition = p & st.read_tag.epoch = e then
-    return true;
-  end;
-  for i: 0..SKID-1 do
-    if i < st.skid_count & st.skid[i].partition = p & st.skid[i].epoch = e then
-      return true;
-    end;
-  end;
-  return false;
+  return st.read_valid & st.read_tag.partition = p & st.read_tag.epoch = e;
 end;
 
-function partition_in_flight(p: Partition): boolean;
-begin
-  if st.fire_valid & st.fire.partition = p then
-    return true;
-  end;
-  return exists e: Epoch do tag_in_flight(p, e) endexists;
-end;
-
--- Buffer entries of one partition, in buffer order, must be the reference fires of that partition.
-function buffer_matches(p: Partition): boolean;
+-- Fires of one partition from the buffer, the fire register and the merge stage, in that
+-- order, must be the reference fires of that partition.
+function fires_match(p: Partition): boolean;
 var n: 0..PENDING;
 begin
   n := 0;
@@ -143,13 +157,36 @@ begin
       n := n + 1;
     end;
   end;
+  if st.fire_valid & st.fire.partition = p then
+    if n >= st.pending_count[p] then
+      return false;
+    end;
+    if st.pending[p][n] != st.fire.epoch then
+      return false;
+    end;
+    n := n + 1;
+  end;
+  if st.read_valid & st.read_tag.partition = p then
+    if merge_fires() then
+      if n >= st.pending_count[p] then
+        return false;
+      end;
+      if st.pending[p][n] != st.read_tag.epoch then
+        return false;
+      end;
+      n := n + 1;
+    end;
+  end;
   return n = st.pending_count[p];
 end;
 
 -- EDGE
-ruleset token: 0..PARTITIONS*SLOTS*EPOCHS; config: boolean; take: boolean do
+-- access 0 is no configuration access, 1 a mask read, 2 to MASKS+1 a write of value
+-- access-2 to partition 0, and MASKS+2 a write of FIXED_MASK to partition 1.
+ruleset token: 0..PARTITIONS*SLOTS*EPOCHS; access: 0..MASKS+2; take: boolean do
 rule "edge"
-  (token = 0 | st.skid_count < SKID) & (!take | st.buffer_count > 0)
+  (token = 0 | st.skid_count < SKID) & (access = 0 | st.config_wait = 0)
+  & (!take | st.buffer_count > 0)
 ==>
 var
   nx: State;
@@ -159,7 +196,9 @@ var
   p: Partition;
   e: Epoch;
   word: Word;
+  fire: boolean;
   stages: 0..2;
+  write_partition: Partition;
 begin
   nx := st;
 
@@ -181,26 +220,6 @@ begin
     end;
     undefine nx.buffer[FIRE_DEPTH-1];
     nx.buffer_count := st.buffer_count - 1;
-  end;
-
-  -- REFERENCE
-  if token != 0 then
-    incoming.partition := (token-1) / (SLOTS*EPOCHS);
-    incoming.slot := ((token-1) / EPOCHS) % SLOTS;
-    incoming.epoch := (token-1) % EPOCHS;
-    p := incoming.partition;
-    e := incoming.epoch;
-    word := st.expected[e][p];
-    if fires(word, st.mask[p], incoming.slot) then
-      nx.expected[e][p] := 0;
-      if nx.pending_count[p] = PENDING then
-        error "reference fire list too short";
-      end;
-      nx.pending[p][nx.pending_count[p]] := e;
-      nx.pending_count[p] := nx.pending_count[p] + 1;
-    else
-      nx.expected[e][p] := merged(word, st.mask[p], incoming.slot);
-    end;
   end;
 
   -- SORTED INSERT
@@ -226,7 +245,7 @@ begin
     p := st.read_tag.partition;
     e := st.read_tag.epoch;
     nx.arrival[e][p] := written();
-    nx.fire_valid := fires(merge_input(), st.read_mask, st.read_tag.slot);
+    nx.fire_valid := merge_fires();
     if nx.fire_valid then
       nx.fire.partition := p;
       nx.fire.epoch := e;
@@ -238,11 +257,59 @@ begin
     undefine nx.fire;
   end;
 
+  -- MASK ACCESS
+  -- A token in the merge stage above was read with the old mask, and the write lands
+  -- at this edge, so the re-evaluation reads the merged word from the array.
+  if access != 0 then
+    nx.config_wait := CONFIG_GAP - 1;
+  elsif st.config_wait > 0 then
+    nx.config_wait := st.config_wait - 1;
+  end;
+  if access >= 2 then
+    if access = MASKS + 2 then
+      write_partition := 1;
+      nx.mask[1] := FIXED_MASK;
+    else
+      write_partition := 0;
+      nx.mask[0] := access - 2;
+    end;
+    if REEVALUATE then
+      if PASS & st.queue_count > 0 then
+        nx.queue_count := POSITIONS;
+      else
+        nx.queue_position := write_partition * EPOCHS;
+        nx.queue_count := EPOCHS;
+      end;
+    end;
+  end;
+
   -- HEAD READ
-  -- A configuration access owns the mask port in this cycle, so the head waits.
+  -- A queued re-evaluation goes ahead of the skid head, which waits until the queue is empty.
   stages := (st.read_valid ? 1 : 0) + (st.fire_valid ? 1 : 0);
-  if st.skid_count > 0 & !config & st.buffer_count + stages < FIRE_DEPTH then
-    t := st.skid[0];
+  if access = 0 & st.buffer_count + stages < FIRE_DEPTH
+     & (st.queue_count > 0 | st.skid_count > 0) then
+    if st.queue_count > 0 then
+      t.partition := st.queue_position / EPOCHS;
+      t.epoch := st.queue_position % EPOCHS;
+      undefine t.slot;
+      nx.read_reevaluation := true;
+      nx.queue_count := st.queue_count - 1;
+      if nx.queue_count = 0 then
+        undefine nx.queue_position;
+      else
+        nx.queue_position := (st.queue_position + 1) % POSITIONS;
+      end;
+    else
+      t := st.skid[0];
+      nx.read_reevaluation := false;
+      for i: 0..SKID-1 do
+        if i + 1 < SKID then
+          nx.skid[i] := st.skid[i+1];
+        end;
+      end;
+      undefine nx.skid[SKID-1];
+      nx.skid_count := st.skid_count - 1;
+    end;
     nx.read_valid := true;
     nx.read_tag := t;
     -- the 1R1W array returns the old word when the same edge writes it
@@ -255,13 +322,30 @@ begin
     else
       undefine nx.bypass_word;
     end;
-    for i: 0..SKID-2 do
-      nx.skid[i] := st.skid[i+1];
+
+    -- reference, in the order of the mask port
+    p := t.partition;
+    e := t.epoch;
+    word := st.expected[e][p];
+    if nx.read_reevaluation then
+      fire := reevaluation_fires(word, st.mask[p]);
+    else
+      fire := fires(word, st.mask[p], t.slot);
+      word := merged(word, st.mask[p], t.slot);
     end;
-    undefine nx.skid[SKID-1];
-    nx.skid_count := st.skid_count - 1;
+    if fire then
+      nx.expected[e][p] := 0;
+      if nx.pending_count[p] = PENDING then
+        error "reference fire list too short";
+      end;
+      nx.pending[p][nx.pending_count[p]] := e;
+      nx.pending_count[p] := nx.pending_count[p] + 1;
+    else
+      nx.expected[e][p] := word;
+    end;
   else
     nx.read_valid := false;
+    undefine nx.read_reevaluation;
     undefine nx.read_tag;
     undefine nx.read_word;
     undefine nx.read_mask;
@@ -271,6 +355,9 @@ begin
 
   -- SKID PUSH
   if token != 0 then
+    incoming.partition := (token-1) / (SLOTS*EPOCHS);
+    incoming.slot := ((token-1) / EPOCHS) % SLOTS;
+    incoming.epoch := (token-1) % EPOCHS;
     nx.skid[nx.skid_count] := incoming;
     nx.skid_count := nx.skid_count + 1;
   end;
@@ -280,32 +367,38 @@ end;
 endruleset;
 
 -- RESET STATE
+-- Clearing leaves every arrival word and mask at zero. Partition 1 starts loaded.
 startstate
 begin
   undefine st;
   st.skid_count := 0;
+  st.config_wait := 0;
+  st.queue_count := 0;
   st.read_valid := false;
   st.bypass := false;
   st.fire_valid := false;
   st.buffer_count := 0;
-  for e: Epoch do
-    for p: Partition do
+  st.mask[0] := 0;
+  st.mask[1] := FIXED_MASK;
+  for p: Partition do
+    st.pending_count[p] := 0;
+    for e: Epoch do
       st.arrival[e][p] := 0;
       st.expected[e][p] := 0;
     end;
-  end;
-  -- partition 1 takes slot 0 only, so its slot 1 tokens are slot errors
-  st.mask[0] := 3;
-  st.mask[1] := 1;
-  for p: Partition do
-    st.pending_count[p] := 0;
   end;
 end;
 
 -- PROPERTIES
 invariant "arrival word matches the reference"
   forall p: Partition do forall e: Epoch do
-    tag_in_flight(p, e) | st.arrival[e][p] = st.expected[e][p]
+    in_merge(p, e) | st.arrival[e][p] = st.expected[e][p]
+  endforall endforall;
+
+invariant "no partition left holding its whole mask"
+  st.queue_count > 0 |
+  forall p: Partition do forall e: Epoch do
+    in_merge(p, e) | !reevaluation_fires(st.arrival[e][p], st.mask[p])
   endforall endforall;
 
 invariant "buffer sorted by partition"
@@ -314,12 +407,18 @@ invariant "buffer sorted by partition"
   endforall;
 
 invariant "no fire lost or doubled"
-  forall p: Partition do
-    partition_in_flight(p) | buffer_matches(p)
-  endforall;
+  forall p: Partition do fires_match(p) endforall;
 
 cover "bypass used" st.bypass;
 cover "bypass after a fire" st.bypass & st.bypass_word = 0;
 cover "buffer holds two epochs of one partition"
   st.buffer_count = 2 & st.buffer[0].partition = st.buffer[1].partition;
 cover "buffer full" st.buffer_count = FIRE_DEPTH;
+cover "mask write at the edge of a fire of its partition"
+  st.config_wait = CONFIG_GAP - 1 & st.queue_count = EPOCHS & st.fire_valid
+  & st.fire.partition = st.queue_position / EPOCHS;
+cover "re-evaluation fires" st.read_valid & st.read_reevaluation & merge_fires();
+cover "re-evaluation waits for room" st.queue_count > 0 & st.buffer_count = FIRE_DEPTH;
+cover "token waits behind a re-evaluation of its partition"
+  st.queue_count > 0 & st.skid_count > 0 & st.skid[0].partition = st.queue_position / EPOCHS;
+cover "pass over every partition" st.queue_count = POSITIONS;
