@@ -313,7 +313,13 @@ The specification must state these:
   that is then written, the partition is read in epoch 1 first and in epoch 0
   at the end of the pass, and both fires leave the buffer in that order. The
   order of *Fathom-NX Ports and Registers* (epoch 0 and then epoch 1) holds
-  when the queue is empty at the write.
+  when the queue is empty at the write;
+* a mask write that arrives during a pass starts the pass again at its current
+  position, whether or not the buffer has room, so the skid head waits until a
+  whole pass (256 reads) after the last write of a burst. A pass begins only
+  after a re-evaluation has waited for room, but it then lasts as long as the
+  writes keep coming. The model reaches a restart with room after a take (a
+  check put in for one run failed on it).
 
 What the models leave out
 -------------------------
