@@ -163,7 +163,8 @@ because a word can then keep bits outside its mask in both partitions.
 Results
 -------
 
-Runs of ``make model`` on two threads (3 min 48 s in all):
+One run of ``make model`` on two threads (3 min 48 s in all, and 4 min 7 s in a
+second run):
 
 ====================================  =========  =====  =============================================
 model                                 states     time   result
@@ -180,8 +181,8 @@ nx_messages, old power-up             887        < 1 s  pwr_good loss the regula
 
 A flawed copy stops at its first error, so its state count is the count
 explored up to the counterexample. With two threads that count changes from
-run to run (the copy without the pass explored 502,957 states in 16 s in an
-earlier run).
+run to run (the copy without the pass has explored from 157,731 to 585,262
+states, in 4 to 20 s).
 
 The covers show that the runs reach a fire flushed at a loss (530,460 states),
 a fire in the top while the vw clamp closes (180,624) and an orderly
