@@ -594,7 +594,8 @@ Mask write and tokens to one partition
 
   After the write the slice re-evaluates the partition in epoch 0 and then in
   epoch 1, ahead of every token still waiting in it. An epoch whose arrival
-  word holds every bit of the non-zero new mask fires once. FIRES counts it,
+  word holds every bit of the non-zero mask that the table holds when the
+  re-evaluation reads it fires once. FIRES counts it,
   SLOT_ERRORS does not, the word is cleared, and its dispatch follows as for a
   fire from a token. When the slice's fired-partition buffer has room for two
   more fires, both are counted in FIRES by the B handshake. Their dispatches,
@@ -607,9 +608,10 @@ Mask write and tokens to one partition
 
   A re-evaluation that finds no room waits, and the tokens of that slice wait
   behind it. A second mask write to the slice while one waits makes the slice
-  re-evaluate every partition in both epochs before it takes a token again. The
-  fires then come in the order of the fired-partition buffer, and a further
-  write during that pass extends it to 256 merge cycles after that write.
+  re-evaluate every partition in both epochs, from the waiting one on, before
+  it takes a token again. A further write during that pass extends it to 256
+  merge cycles after that write, and a second write to a partition whose
+  re-evaluation still waits replaces the first mask.
 
 Dispatch-table configuration and lookups
   A waiting configuration access gets the next table cycle and lookups skip it.

@@ -306,15 +306,11 @@ The specification must state these:
   mask of the write that queued it. A second write to a partition whose
   re-evaluation still waits for room replaces the first mask, and a round that
   was complete under the first mask fires only if its word also holds every
-  bit of the second. The Errors table of the *Fathom-NX Specification* and
-  the rule for a mask write and tokens in *Fathom-NX Ports and Registers*
-  (Requests that meet) promise the first write's fire, which holds only while
-  the buffer has room;
+  bit of the second;
 * a pass starts at the waiting position. When that is epoch 1 of a partition
   that is then written, the partition is read in epoch 1 first and in epoch 0
-  at the end of the pass, and both fires leave the buffer in that order. The
-  order of *Fathom-NX Ports and Registers* (epoch 0 and then epoch 1) holds
-  when the queue is empty at the write;
+  at the end of the pass, and both fires leave the buffer in that order. Epoch 0
+  goes first when the queue is empty at the write;
 * a mask write that arrives during a pass starts the pass again at its current
   position, whether or not the buffer has room, so the skid head waits until a
   whole pass (256 reads) after the last write of a burst. A pass begins only

@@ -177,6 +177,14 @@ skid head until then. It can only start while the fired-partition buffer lacks
 room for both re-evaluations, because otherwise both are done two edges after
 the write and the next configuration access comes four edges after the last.
 
+A re-evaluation reads the mask that the table holds at its own read, not the
+mask of the write that queued it. A second write to a partition whose
+re-evaluation still waits therefore replaces the first mask, and the open round
+fires only if its word also holds every bit of the second. A pass reads the
+positions in order from the waiting one, so a partition that is written while
+its epoch 1 is next is read in epoch 1 first and in epoch 0 at the end of the
+pass, and its fires enter the buffer in that order.
+
 After its re-evaluation no word holds every bit of a non-zero mask, so a token
 never finds such a word. A word may still hold bits outside the new mask. The
 fire test ignores them and a fire clears them.
@@ -413,7 +421,8 @@ Errors
      - value write goes out, arrival word unchanged, no fire
      - SLOT_ERRORS
    * - mask write after which the arrival word of its partition holds every
-       bit of the non-zero new mask, in either epoch
+       bit of the non-zero mask that the table holds at the re-evaluation, in
+       either epoch
      - that epoch fires at the write's re-evaluation, its word is cleared and
        the fire is dispatched (see Scoreboard). The open round's tokens outside
        the new mask are slot errors
