@@ -249,6 +249,7 @@ module fathom_nx_tb;
     bit     optional;
     longint dead_from;
     bit     race;
+    bit     from_mask;     // fired by the re-evaluation after a mask write
   } fire_t;
 
   fire_t   fires [$];
@@ -261,6 +262,19 @@ module fathom_nx_tb;
   longint  last_dispatch_sample [16];
   longint  previous_dispatch_sample [16];
   longint  dispatches_after_event;
+
+  // Fires of the re-evaluation after a mask write, taken by the model when the pins take the high
+  // half, and their dispatches as seen
+  typedef struct {
+    int     partition;
+    bit     epoch;
+    longint sample;
+  } mask_dispatch_t;
+
+  int          mask_write_partition = -1;
+  logic [15:0] mask_write_address;
+  logic [63:0] mask_write_value;
+  mask_dispatch_t mask_dispatches [$];
 
   // ENGINES AND CREDITS
 
@@ -305,6 +319,7 @@ module fathom_nx_tb;
   int      race_token_id;
   logic [167:0] race_token;
   bit      race_seen;
+  longint  race_dispatch_sample;
 
   // Steady-state window of the throughput runs.
   longint  window_start = FOREVER;
@@ -479,10 +494,16 @@ module fathom_nx_tb;
     fire = fires[match];
     fires.delete(match);
     latency = (sample - 1) - fire.accept_sample;
-    assert (latency >= DISPATCH_FIRST_EDGE)
-      else report_error($sformatf("partition %0d dispatched at edge %0d after its token", partition, latency));
-    assert (fire.contended || latency <= DISPATCH_LAST_EDGE)
-      else report_error($sformatf("partition %0d dispatched at edge %0d without contention", partition, latency));
+    if (fire.race) begin
+      race_dispatch_sample = sample;
+    end else if (fire.from_mask) begin
+      mask_dispatches.push_back('{partition, epoch, sample});
+    end else begin
+      assert (latency >= DISPATCH_FIRST_EDGE)
+        else report_error($sformatf("partition %0d dispatched at edge %0d after its token", partition, latency));
+      assert (fire.contended || latency <= DISPATCH_LAST_EDGE)
+        else report_error($sformatf("partition %0d dispatched at edge %0d without contention", partition, latency));
+    end
     if (!fire.contended) begin
       dispatch_latency_samples++;
       uncontended_by_port[partition / 128]++;
@@ -496,7 +517,7 @@ module fathom_nx_tb;
     end
     assert (sample < fire.dead_from)
       else report_error($sformatf("partition %0d dispatched after its fire was reset", partition));
-    if (!fire.race) begin
+    if (!fire.race && !fire.from_mask) begin
       assert (vw_state.exists(fire.token_id) && vw_state[fire.token_id] == VW_SEEN)
         else report_error($sformatf("partition %0d dispatched although its last value write was not seen", partition));
     end
@@ -591,8 +612,6 @@ module fathom_nx_tb;
       race_token = token;
       kind = TOKEN_GOOD;
       fired = 0;
-      fire = '{partition, token[144], sample, token_id, 1'b1, 1'b1, FOREVER, 1'b1};
-      fires.push_back(fire);
     end else begin
       kind = model.accept(port, token, fired);
     end
@@ -611,6 +630,7 @@ module fathom_nx_tb;
       fire.optional = fires_optional;
       fire.dead_from = FOREVER;
       fire.race = 0;
+      fire.from_mask = 0;
       engine = model.table_known(partition) ? int'(model.current_table(partition)[63:60]) : 0;
       fire.contended = fires.size() > 0 || axi_busy || sample < axi_last_end + 4 ||
                        !model.table_known(partition) || usable[engine] == 0 || engine_hold[engine];
@@ -896,6 +916,9 @@ module fathom_nx_tb;
       if ((axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1) ||
           (axi_arvalid && axi_arready === 1'b1))
         axi_taken_sample = sample;
+      if (axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1 && mask_write_partition >= 0 &&
+          axi_awaddr == mask_write_address)
+        mask_write_taken();
       if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
         axi_valid_sample = sample;
       if ((axi_bvalid === 1'b1 && axi_bready) || (axi_rvalid === 1'b1 && axi_rready)) begin
@@ -979,9 +1002,41 @@ module fathom_nx_tb;
     axi_write(slice_address(slice, word) + 16'h4, value[63:32], expected);
   endtask
 
+  // The model re-evaluates the partition when the pins take the high half. The bench times these
+  // fires in the mask cases, so the latency checks for tokens leave them alone.
+  function automatic void mask_write_taken();
+    bit [1:0] fired;
+    int partition;
+    fire_t fire;
+    partition = mask_write_partition;
+    mask_write_partition = -1;
+    model.write_mask(partition, mask_write_value, fired);
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      if (!fired[epoch])
+        continue;
+      fire.partition = partition;
+      fire.epoch = epoch[0];
+      fire.accept_sample = sample;
+      fire.token_id = -1;
+      fire.contended = 1;
+      fire.optional = fires_optional;
+      fire.dead_from = FOREVER;
+      fire.race = 0;
+      fire.from_mask = 1;
+      fires.push_back(fire);
+    end
+  endfunction
+
   task automatic write_mask(input int partition, input logic [63:0] value);
-    write_slice(partition / 128, partition % 128, value, OKAY);
-    model.mask[partition] = value;
+    axi_write(slice_address(partition / 128, partition % 128), value[31:0], OKAY);
+    mask_write_address = slice_address(partition / 128, partition % 128) + 16'h4;
+    mask_write_value = value;
+    mask_write_partition = partition;
+    axi_write(mask_write_address, value[63:32], OKAY);
+    if (mask_write_partition >= 0) begin
+      mask_write_partition = -1;
+      model.mask[partition] = value;
+    end
   endtask
 
   task automatic read_slice(input int slice, input int word, output logic [63:0] value, input logic [1:0] expected);
@@ -2103,57 +2158,121 @@ module fathom_nx_tb;
     check_queues_empty();
   endtask
 
-  // A mask write against a token to the same partition: either order is allowed, and the
-  // slot error count tells which one the design took.
-  task automatic race_case(input int delay);
-    int partition;
+  // MASK WRITE AGAINST TOKENS
+
+  logic [31:0] mask_case_fires;          // counts after the last step of a mask case
+  logic [31:0] mask_case_slot_errors;
+
+  // A mask write that drops slot b races the token b that completes the word {a}. In either order
+  // the partition fires once and its word is left clear. Token first, b fires under the old mask.
+  // Write first, its re-evaluation fires {a} and b is a slot error, so SLOT_ERRORS tells which order
+  // the design took. A token taken RACE_CLEAR_EDGES or more before the high half was taken has its
+  // fire in FIRES by then and must come first, and one taken after the B handshake must come second.
+  localparam int RACE_CLEAR_EDGES = 8;
+  int    race_zone [3];
+  int    race_zone_mask_first [3];
+  string race_between;
+
+  task automatic race_case(input int partition, input int delay);
+    int slice;
     int slot_a;
     int slot_b;
+    logic [31:0] fire_count;
     logic [31:0] slot_errors;
     bit dispatched;
     bit mask_first;
+    longint taken;
+    longint answered;
+    int zone;
+    fire_t fire;
 
-    partition = 128 + 14;
+    slice = partition / 128;
     slot_a = 6;
     slot_b = 41;
     plan_mask[partition] = (64'd1 << slot_a) | (64'd1 << slot_b);
     write_mask(partition, plan_mask[partition]);
-    port_queue[1].push_back(token_for(partition, 0, slot_a));
+    mask_case_baseline(slice);
+    mask_case_tokens(partition, 0, '{slot_a}, 0, 0, $sformatf("slot a before the mask race at delay %0d", delay));
+
+    // Counts that missed are reported by the steps, and each delay is judged on its own
+    model.counters[slice].fires = mask_case_fires;
+    model.counters[slice].slot_errors = mask_case_slot_errors;
     wait_cycles(40);
 
+    // One fire whichever order is taken, so the race write leaves the model alone
+    fire = '{partition, 1'b0, sample, -1, 1'b1, 1'b0, FOREVER, 1'b1, 1'b0};
+    fires.push_back(fire);
     race_partition = partition;
     race_seen = 0;
+    race_dispatch_sample = -1;
     fork
-      write_mask(partition, 64'd1 << slot_a);
+      begin
+        write_slice(slice, partition % 128, 64'd1 << slot_a, OKAY);
+        taken = axi_taken_sample;
+        answered = axi_answer_sample;
+        model.mask[partition] = 64'd1 << slot_a;
+      end
       begin
         wait_cycles(delay);
-        port_queue[1].push_back(token_for(partition, 0, slot_b));
+        port_queue[slice].push_back(token_for(partition, 0, slot_b));
       end
     join
     wait_cycles(60);
     race_partition = -1;
 
+    assert (race_seen)
+      else report_error($sformatf("race token at delay %0d never accepted", delay));
     dispatched = 1;
     foreach (fires[i])
       if (fires[i].race)
         dispatched = 0;
-    axi_read(slice_address(1, 8'h82), slot_errors, OKAY);
-    model.counters[1].tokens++;
-    mask_first = (slot_errors == model.counters[1].slot_errors + 1);
-    if (mask_first) begin
-      model.counters[1].slot_errors++;
-      model.set_arrival(partition, 0, 64'd1 << slot_a);
-      assert (!dispatched)
-        else report_error("partition dispatched although its token was counted as a slot error");
-    end else if (slot_errors == model.counters[1].slot_errors) begin
-      model.counters[1].fires++;
-      model.set_arrival(partition, 0, 0);
-      assert (dispatched)
-        else report_error("partition completed before the mask write but never dispatched");
-    end else begin
+    axi_read(slice_address(slice, 8'h84), fire_count, OKAY);
+    axi_read(slice_address(slice, 8'h82), slot_errors, OKAY);
+    model.counters[slice].tokens++;
+    model.counters[slice].fires++;
+    assert (fire_count == model.counters[slice].fires)
+      else report_error($sformatf("FIRES %0d after a mask race, expected %0d", fire_count, model.counters[slice].fires));
+    mask_first = (slot_errors == model.counters[slice].slot_errors + 1);
+    if (mask_first)
+      model.counters[slice].slot_errors++;
+    else if (slot_errors != model.counters[slice].slot_errors)
       report_error($sformatf("slot errors %0d after a mask race, expected %0d or one more", slot_errors,
-                             model.counters[1].slot_errors));
-    end
+                             model.counters[slice].slot_errors));
+    model.set_arrival(partition, 0, 0);
+    assert (dispatched)
+      else report_error($sformatf("partition %0d not dispatched after a mask race at delay %0d", partition, delay));
+    mask_case_fires = fire_count;
+    mask_case_slot_errors = slot_errors;
+
+    // Order against the write as the pins show it
+    if (race_accept_sample + RACE_CLEAR_EDGES <= taken)
+      zone = 0;
+    else if (race_accept_sample > answered)
+      zone = 2;
+    else
+      zone = 1;
+    race_zone[zone]++;
+    race_zone_mask_first[zone] += mask_first;
+    if (zone == 0)
+      assert (!mask_first)
+        else report_error($sformatf("token taken at edge %0d, write taken at %0d, scored under the new mask",
+                                    race_accept_sample, taken));
+    if (zone == 2)
+      assert (mask_first)
+        else report_error($sformatf("token taken at edge %0d after the B handshake at %0d scored under the old mask",
+                                    race_accept_sample, answered));
+    if (zone == 1)
+      race_between = {race_between, $sformatf("%0d:%s ", race_accept_sample - taken, mask_first ? "write" : "token")};
+
+    // Write first, the re-evaluation fire; token first, the token's own fire
+    if (dispatched && mask_first)
+      assert (race_dispatch_sample > taken && race_dispatch_sample <= answered + 9)
+        else report_error($sformatf("re-evaluation fire of a mask race dispatched at sample %0d, write taken at %0d and answered at %0d",
+                                    race_dispatch_sample, taken, answered));
+    if (dispatched && !mask_first)
+      assert (race_dispatch_sample - 1 - race_accept_sample >= DISPATCH_FIRST_EDGE)
+        else report_error($sformatf("race token taken at edge %0d dispatched at sample %0d", race_accept_sample,
+                                    race_dispatch_sample));
     begin
       fire_t kept [$];
       foreach (fires[i])
@@ -2161,19 +2280,16 @@ module fathom_nx_tb;
           kept.push_back(fires[i]);
       fires = kept;
     end
-    // After a slot error the partition still holds slot a, so slot b completes it again
+
+    // The word is clear in either order, so slot b alone does not fire and slot a completes it
     plan_mask[partition] = (64'd1 << slot_a) | (64'd1 << slot_b);
     write_mask(partition, plan_mask[partition]);
-    if (!mask_first)
-      return;
-    port_queue[1].push_back(token_for(partition, 0, slot_b));
+    mask_case_tokens(partition, 0, '{slot_b}, 0, 0, $sformatf("slot b after the mask race at delay %0d", delay));
+    mask_case_tokens(partition, 0, '{slot_a}, 1, 0, $sformatf("slot a after the mask race at delay %0d", delay));
     wait_cycles(40);
   endtask
 
   // MASK CHANGE UNDER A PARTLY FILLED WORD
-
-  logic [31:0] mask_case_fires;
-  logic [31:0] mask_case_slot_errors;
 
   task automatic mask_case_counts(input int slice, input int fires_added, input int errors_added,
                                   input string step);
@@ -2224,57 +2340,100 @@ module fathom_nx_tb;
     mask_case_counts(slice, fires_added, errors_added, step);
   endtask
 
-  task automatic mask_case_write(input int partition, input logic [63:0] mask, input string step);
+  // A mask write and the epochs that its re-evaluation must fire, epoch 0 first. FIRES is read
+  // straight after the B handshake, and each dispatch must be launched by the eighth edge after it.
+  task automatic mask_case_write(input int partition, input logic [63:0] mask, input bit [1:0] fired_epochs,
+                                 input string step);
+    int slice;
+    int fires_added;
     longint dispatches_before;
+    longint answered;
+    slice = partition / 128;
+    fires_added = $countones(fired_epochs);
     dispatches_before = dispatch_count;
+    mask_dispatches.delete();
     write_mask(partition, mask);
-    wait_cycles(20);
-    assert (dispatch_count == dispatches_before)
-      else report_error($sformatf("%s: the mask write fired partition %0d", step, partition));
-    mask_case_counts(partition / 128, 0, 0, step);
+    answered = axi_answer_sample;
+    mask_case_counts(slice, fires_added, 0, step);
+    wait_cycles(DISPATCH_LAST_EDGE + 10);
+
+    begin
+      fire_t kept [$];
+      foreach (fires[i])
+        if (fires[i].partition == partition)
+          report_error($sformatf("%s: partition %0d epoch %0d fired at the mask write but was not dispatched", step,
+                                 partition, fires[i].epoch));
+        else
+          kept.push_back(fires[i]);
+      fires = kept;
+    end
+    assert (dispatch_count - dispatches_before == fires_added && mask_dispatches.size() == fires_added)
+      else report_error($sformatf("%s: %0d dispatches after the mask write, expected %0d", step,
+                                  dispatch_count - dispatches_before, fires_added));
+    foreach (mask_dispatches[i]) begin
+      assert (mask_dispatches[i].sample <= answered + 9)
+        else report_error($sformatf("%s: partition %0d epoch %0d dispatched at sample %0d, B handshake at edge %0d",
+                                    step, mask_dispatches[i].partition, mask_dispatches[i].epoch,
+                                    mask_dispatches[i].sample, answered));
+      if (i > 0)
+        assert (mask_dispatches[i].epoch > mask_dispatches[i - 1].epoch)
+          else report_error($sformatf("%s: epoch 1 dispatched ahead of epoch 0", step));
+    end
   endtask
 
-  // A mask write that drops slot c leaves the word {a,b} holding every bit of the new mask. The next
-  // token inside the mask fires it although its own bit is set.
-  task automatic mask_cover_case(input int partition, input bit epoch, input int a, input int b, input int c);
-    int slice;
-    slice = partition / 128;
-    write_table(partition, random_entry(7));
+  task automatic mask_case_baseline(input int slice);
     axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
     axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
-    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c));
+  endtask
+
+  task automatic mask_case_start(input int partition, input int engine);
+    write_table(partition, random_entry(engine));
+    mask_case_baseline(partition / 128);
+  endtask
+
+  function automatic logic [63:0] slots_mask(input int slots [$]);
+    logic [63:0] mask;
+    mask = '0;
+    foreach (slots[i])
+      mask[slots[i]] = 1;
+    return mask;
+  endfunction
+
+  // A mask write that drops slot c leaves the word {a,b} holding every bit of the new mask, so the
+  // write fires it. The next round starts from a cleared word.
+  task automatic mask_cover_case(input int partition, input bit epoch, input int a, input int b, input int c);
+    mask_case_start(partition, 7);
+    write_mask(partition, slots_mask('{a, b, c}));
     mask_case_tokens(partition, epoch, '{a, b}, 0, 0, "a, b under {a,b,c}");
     wait_cycles(40);
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b}");
-    mask_case_tokens(partition, epoch, '{a}, 1, 0, "a again under {a,b}");
+    mask_case_write(partition, slots_mask('{a, b}), epoch ? 2'b10 : 2'b01, "mask {a,b} over word {a,b}");
+    mask_case_tokens(partition, epoch, '{a}, 0, 0, "a after the fire under {a,b}");
+    mask_case_tokens(partition, epoch, '{b}, 1, 0, "b completes the round");
     mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
     mask_case_tokens(partition, !epoch, '{b, a}, 1, 0, "other epoch b, a");
-    check_counters(slice);
+    check_counters(partition / 128);
   endtask
 
-  // Dropping c and d leaves the word {a,b,c} with a bit outside the new mask. Tokens outside the mask
-  // are slot errors and the next one inside it fires.
+  // Dropping c and d leaves the word {a,b,c} with a bit outside the new mask, and the write fires
+  // it. Tokens outside the mask are slot errors, and the next round fires on its own last token.
   task automatic mask_outside_case(input int partition, input bit epoch, input int a, input int b, input int c,
                                    input int d);
-    int slice;
-    slice = partition / 128;
-    write_table(partition, random_entry(9));
-    axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
-    axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
-    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c) | (64'd1 << d));
+    mask_case_start(partition, 9);
+    write_mask(partition, slots_mask('{a, b, c, d}));
     mask_case_tokens(partition, epoch, '{a, b, c}, 0, 0, "a, b, c under {a,b,c,d}");
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b,c}");
+    mask_case_write(partition, slots_mask('{a, b}), epoch ? 2'b10 : 2'b01, "mask {a,b} over word {a,b,c}");
     mask_case_tokens(partition, epoch, '{d}, 0, 1, "d outside the new mask");
-    mask_case_tokens(partition, epoch, '{c}, 0, 1, "c outside the new mask and set in the word");
-    mask_case_tokens(partition, epoch, '{b}, 1, 0, "b again under {a,b}");
+    mask_case_tokens(partition, epoch, '{c}, 0, 1, "c outside the new mask");
+    mask_case_tokens(partition, epoch, '{b}, 0, 0, "b after the fire under {a,b}");
+    mask_case_tokens(partition, epoch, '{a}, 1, 0, "a completes the round");
     mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
 
     // With d wrongly set by the slot error, b would fire under {a,b,d}
     mask_case_tokens(partition, !epoch, '{a, a, d}, 0, 2, "other epoch a, a, d");
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << d), "mask {a,b,d} over word {a}");
+    mask_case_write(partition, slots_mask('{a, b, d}), 2'b00, "mask {a,b,d} over word {a}");
     mask_case_tokens(partition, !epoch, '{b}, 0, 0, "other epoch b under {a,b,d}");
     mask_case_tokens(partition, !epoch, '{d}, 1, 0, "other epoch d under {a,b,d}");
-    check_counters(slice);
+    check_counters(partition / 128);
   endtask
 
   task automatic test_config();
@@ -2331,7 +2490,12 @@ module fathom_nx_tb;
 
     axi_random_ready = 0;
     for (int delay = 0; delay < 44; delay += 3)
-      race_case(delay);
+      race_case(128 + 14, delay);
+    $display("mask race: %0d tokens clearly before the write, %0d of them scored under the new mask; %0d after its B handshake, %0d under the new mask",
+             race_zone[0], race_zone_mask_first[0], race_zone[2], race_zone_mask_first[2]);
+    $display("mask race: between, token edge after the write was taken and the order taken: %s", race_between);
+    assert (race_zone[0] > 0 && race_zone[2] > 0)
+      else report_error("mask race missed the tokens clearly before or after the write");
 
     mask_cover_case(20, 1, 50, 9, 33);
     mask_outside_case(21, 0, 3, 45, 17, 58);

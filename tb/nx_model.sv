@@ -161,8 +161,8 @@ package nx_model_pkg;
         return kind;
       end
 
-      // After a mask write the word may already hold every bit of the new mask, and then any token
-      // inside the mask fires, even one whose bit is set.
+      // The re-evaluation at every mask write leaves no word holding its whole mask, so a token whose
+      // bit is already set finds the word incomplete and is a slot error.
       word = arrival[epoch][partition] | slot_bit;
       if ((word & mask[partition]) == mask[partition]) begin
         fired = 1;
@@ -177,6 +177,24 @@ package nx_model_pkg;
       end
       arrival[epoch][partition] = word;
       return kind;
+    endfunction
+
+    // Mask write and its re-evaluation, epoch 0 then epoch 1. An epoch whose word holds every bit
+    // of the non-zero new mask fires and is cleared. Bits outside the new mask stay until a fire.
+    function void write_mask(input int partition, input logic [63:0] value, output bit [1:0] fired);
+      int slice;
+      slice = partition / 128;
+      mask[partition] = value;
+      fired = '0;
+      if (value == 0)
+        return;
+      for (int epoch = 0; epoch < 2; epoch++) begin
+        if ((arrival[epoch][partition] & value) == value) begin
+          fired[epoch] = 1;
+          counters[slice].fires = saturate(counters[slice].fires);
+          arrival[epoch][partition] = '0;
+        end
+      end
     endfunction
 
     // Arrival word forced after a race whose outcome was read back from the design.
