@@ -262,6 +262,9 @@ module fathom_nx_tb;
   longint  last_dispatch_sample [16];
   longint  previous_dispatch_sample [16];
   longint  dispatches_after_event;
+  longint  last_token_latency;
+  longint  last_accept_sample [4];
+  longint  previous_accept_sample [4];
 
   // Fires of the re-evaluation after a mask write, taken by the model when the pins take the high
   // half, and their dispatches as seen
@@ -499,6 +502,7 @@ module fathom_nx_tb;
     end else if (fire.from_mask) begin
       mask_dispatches.push_back('{partition, epoch, sample});
     end else begin
+      last_token_latency = latency;
       assert (latency >= DISPATCH_FIRST_EDGE)
         else report_error($sformatf("partition %0d dispatched at edge %0d after its token", partition, latency));
       assert (fire.contended || latency <= DISPATCH_LAST_EDGE)
@@ -599,6 +603,8 @@ module fathom_nx_tb;
 
     token_id = next_token_id++;
     port_accepts[port]++;
+    previous_accept_sample[port] = last_accept_sample[port];
+    last_accept_sample[port] = sample;
     if (sample >= window_start && sample < window_end)
       window_tokens++;
     assert (run_allowed)
@@ -2436,6 +2442,62 @@ module fathom_nx_tb;
     check_counters(partition / 128);
   endtask
 
+  // Local partition 41 of slice 0 straight after a power-up. The write that drops slot 52 fires the
+  // open round {31,39}, and the next round fires on its own last token, not on its first.
+  task automatic mask_drop_round_case();
+    int partition;
+    partition = 41;
+    drain(2000);
+    power_down();
+    power_up();
+    load_masks();
+    mask_case_start(partition, 11);
+    write_mask(partition, slots_mask('{31, 39, 52}));
+    start_run();
+    wait_cycles(20);
+
+    mask_case_tokens(partition, 1, '{31, 39}, 0, 0, "31, 39 under {31,39,52}");
+    assert (last_accept_sample[0] - previous_accept_sample[0] == 1)
+      else report_error($sformatf("tokens 31 and 39 taken at edges %0d and %0d, not back to back",
+                                  previous_accept_sample[0], last_accept_sample[0]));
+    wait_cycles(40);
+    mask_case_write(partition, slots_mask('{31, 39}), 2'b10, "mask {31,39} over word {31,39}");
+    mask_case_tokens(partition, 1, '{52}, 0, 1, "52 dropped from the mask");
+    mask_case_tokens(partition, 1, '{31}, 0, 0, "next round 31");
+    wait_cycles(40);
+    last_token_latency = -1;
+    mask_case_tokens(partition, 1, '{39}, 1, 0, "next round completed by 39");
+    assert (last_token_latency == 11)
+      else report_error($sformatf("partition 41 completed by 39 dispatched at sample m+%0d, expected m+12",
+                                  last_token_latency + 1));
+    mask_case_tokens(partition, 1, '{39, 31}, 1, 0, "third round 39, 31");
+    mask_case_tokens(partition, 0, '{31, 39}, 1, 0, "epoch 0 31, 39");
+    check_counters(0);
+  endtask
+
+  // Arrived bits {23,26,43} hold every bit of the new mask {23,43} and one more, so the write fires
+  // them. Two rounds of 23, 43 then fire on 43 each, and 26 and 20 are slot errors. That is FIRES +3,
+  // SLOT_ERRORS +2 and three dispatches, and the word is left clear, which the last steps show.
+  task automatic mask_superset_case(input int partition, input int engine);
+    mask_case_start(partition, engine);
+    write_mask(partition, slots_mask('{20, 23, 26, 43}));
+    mask_case_tokens(partition, 0, '{23, 43, 26}, 0, 0, "23, 43, 26 under {20,23,26,43}");
+    mask_case_write(partition, slots_mask('{23, 43}), 2'b01, "mask {23,43} over word {23,26,43}");
+    mask_case_tokens(partition, 0, '{23}, 0, 0, "23 opens a round under {23,43}");
+    mask_case_tokens(partition, 0, '{43}, 1, 0, "43 completes the round");
+    mask_case_tokens(partition, 0, '{23}, 0, 0, "23 opens the second round");
+    mask_case_tokens(partition, 0, '{43}, 1, 0, "43 completes the second round");
+    mask_case_tokens(partition, 0, '{26, 20}, 0, 2, "26 and 20 outside {23,43}");
+
+    // A slot error that set its bit would fire {20,26}, and a stale 23 or 43 would show below
+    mask_case_write(partition, slots_mask('{20, 26}), 2'b00, "mask {20,26} over the cleared word");
+    mask_case_write(partition, slots_mask('{23, 43}), 2'b00, "mask {23,43} again");
+    mask_case_tokens(partition, 0, '{43}, 0, 0, "43 into the cleared word");
+    mask_case_tokens(partition, 0, '{23}, 1, 0, "23 completes the round");
+    mask_case_tokens(partition, 1, '{43, 23}, 1, 0, "other epoch 43, 23");
+    check_counters(partition / 128);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     logic [63:0] entry;
@@ -2499,6 +2561,9 @@ module fathom_nx_tb;
 
     mask_cover_case(20, 1, 50, 9, 33);
     mask_outside_case(21, 0, 3, 45, 17, 58);
+    mask_drop_round_case();
+    mask_superset_case(128 + 32, 5);
+    mask_superset_case(36, 12);
 
     end_checks();
     for (int port = 0; port < 4; port++)
