@@ -2553,6 +2553,8 @@ module fathom_nx_tb;
     axi_random_ready = 0;
     for (int delay = 0; delay < 44; delay += 3)
       race_case(128 + 14, delay);
+    for (int delay = 0; delay < 44; delay++)
+      race_case(14, delay);
     $display("mask race: %0d tokens clearly before the write, %0d of them scored under the new mask; %0d after its B handshake, %0d under the new mask",
              race_zone[0], race_zone_mask_first[0], race_zone[2], race_zone_mask_first[2]);
     $display("mask race: between, token edge after the write was taken and the order taken: %s", race_between);
