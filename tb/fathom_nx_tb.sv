@@ -2498,6 +2498,163 @@ module fathom_nx_tb;
     check_counters(partition / 128);
   endtask
 
+  // Both epochs hold {a,b} when c is dropped, so the write fires epoch 0 and then epoch 1.
+  task automatic mask_both_epochs_case(input int partition, input int engine, input int a, input int b, input int c);
+    mask_case_start(partition, engine);
+    write_mask(partition, slots_mask('{a, b, c}));
+    mask_case_tokens(partition, 0, '{a, b}, 0, 0, "epoch 0 a, b under {a,b,c}");
+    mask_case_tokens(partition, 1, '{b, a}, 0, 0, "epoch 1 b, a under {a,b,c}");
+    mask_case_write(partition, slots_mask('{a, b}), 2'b11, "mask {a,b} over both epochs");
+    mask_case_tokens(partition, 1, '{a}, 0, 0, "epoch 1 a opens the next round");
+    mask_case_tokens(partition, 1, '{b}, 1, 0, "epoch 1 b completes it");
+    mask_case_tokens(partition, 0, '{b}, 0, 0, "epoch 0 b opens the next round");
+    mask_case_tokens(partition, 0, '{a}, 1, 0, "epoch 0 a completes it");
+    check_counters(partition / 128);
+  endtask
+
+  task automatic wait_port_stopped(input int port, input int cycles, input int limit);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < cycles && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      low = (tok_ready[port] === 1'b0) ? low + 1 : 0;
+    end
+    assert (low >= cycles)
+      else report_error($sformatf("tok%0d_ready never fell", port));
+  endtask
+
+  // Slice 0 fires for engine 13 at zero credits until its fired-partition buffer has no room. Two
+  // mask writes then leave the words of local partitions 120 and 121 holding their new masks, and
+  // the second turns the waiting re-evaluation into a pass over the slice. The fillers fire in rank
+  // order below 120, so the dispatch order is fixed: the fillers scored before the block, 120, 121,
+  // then the fillers that waited in the skid buffer and at the port, then the later tokens. The pass
+  // holds the skid head for 256 cycles, which is far longer than the buffer takes to drain.
+  task automatic mask_pass_case();
+    int first;
+    int second;
+    int partial;
+    int outside;
+    int late;
+    int fillers [$];
+    int expected [$];
+    int accepted_before;
+    int accepted;
+    int skid;
+    int depth;
+    logic [31:0] occupancy;
+    logic [31:0] fire_count;
+    logic [31:0] blocked_fires;
+
+    first = 120;
+    second = 121;
+    partial = 100;
+    outside = 102;
+    late = 96;
+    set_credits(13, 0);
+    engine_hold[13] = 1;
+    for (int local_index = 64; local_index <= 96; local_index++) begin
+      write_table(local_index, random_entry(13));
+      write_mask(local_index, 64'd1 << (local_index % 64));
+    end
+    write_table(first, random_entry(13));
+    write_table(second, random_entry(13));
+    write_table(partial, random_entry(13));
+    write_table(outside, random_entry(13));
+    axi_read(slice_address(0, 8'h84), mask_case_fires, OKAY);
+    axi_read(slice_address(0, 8'h82), mask_case_slot_errors, OKAY);
+
+    // Open rounds, and words that the pass must write back unchanged
+    write_mask(first, slots_mask('{10, 20, 30}));
+    write_mask(second, slots_mask('{11, 21, 31}));
+    write_mask(partial, slots_mask('{5, 6}));
+    write_mask(outside, slots_mask('{1, 2, 3}));
+    port_queue[0].push_back(token_for(first, 0, 10));
+    port_queue[0].push_back(token_for(first, 0, 20));
+    port_queue[0].push_back(token_for(second, 0, 11));
+    port_queue[0].push_back(token_for(second, 0, 21));
+    port_queue[0].push_back(token_for(partial, 1, 5));
+    port_queue[0].push_back(token_for(outside, 0, 1));
+    port_queue[0].push_back(token_for(outside, 0, 3));
+    wait_ports_empty(200);
+    wait_cycles(20);
+    mask_case_write(outside, slots_mask('{1, 2}), 2'b00, "mask {1,2} over word {1,3}");
+
+    // Fillers until the buffer has no room
+    logged_engines[13] = 1;
+    dispatch_log[13].delete();
+    accepted_before = port_accepts[0];
+    for (int local_index = 64; local_index < 96; local_index++)
+      for (int copy = 0; copy < 4; copy++) begin
+        port_queue[0].push_back(token_for(local_index, copy[0], local_index % 64));
+        fillers.push_back(2 * local_index + copy % 2);
+      end
+    wait_port_stopped(0, 60, 2000);
+    axi_read(slice_address(0, 8'h85), occupancy, OKAY);
+    depth = int'(occupancy[7:0]);
+    skid = int'(occupancy[15:8]);
+    accepted = int'(port_accepts[0] - accepted_before);
+    assert (depth >= 48 && depth <= 96 && occupancy[23:16] == 0)
+      else report_error($sformatf("slice 0 OCCUPANCY %h with engine 13 stopped", occupancy));
+    $display("mask pass: slice 0 buffer holds %0d fires and its skid buffer %0d tags, %0d of %0d fillers taken",
+             depth, skid, accepted, fillers.size());
+    axi_read(slice_address(0, 8'h84), blocked_fires, OKAY);
+    assert (blocked_fires == mask_case_fires + accepted - skid)
+      else report_error($sformatf("FIRES +%0d with %0d fillers taken and %0d in the skid buffer, expected +%0d",
+                                  blocked_fires - mask_case_fires, accepted, skid, accepted - skid));
+
+    // Both writes while there is no room. Neither fire may count before it has room.
+    write_mask(first, slots_mask('{10, 20}));
+    write_mask(second, slots_mask('{11, 21}));
+    axi_read(slice_address(0, 8'h85), occupancy, OKAY);
+    axi_read(slice_address(0, 8'h84), fire_count, OKAY);
+    assert (occupancy[7:0] == depth && occupancy[15:8] == skid && fire_count == blocked_fires)
+      else report_error($sformatf("OCCUPANCY %h and FIRES %0d after the mask writes without room, expected %0d, %0d and %0d",
+                                  occupancy, fire_count, depth, skid, blocked_fires));
+
+    // Tokens behind the pass see the new masks
+    port_queue[0].push_back(token_for(first, 0, 10));
+    port_queue[0].push_back(token_for(second, 0, 31));
+    port_queue[0].push_back(token_for(late, 0, 32));
+    port_queue[0].push_back(token_for(first, 0, 20));
+
+    for (int i = 0; i < accepted - skid; i++)
+      expected.push_back(fillers[i]);
+    expected.push_back(2 * first);
+    expected.push_back(2 * second);
+    for (int i = accepted - skid; i < fillers.size(); i++)
+      expected.push_back(fillers[i]);
+    expected.push_back(2 * late);
+    expected.push_back(2 * first);
+
+    grant(13, 15);
+    engine_hold[13] = 0;
+    wait_ports_empty(2000);
+    wait_fires_done(2000);
+    wait_cycles(20);
+    assert (dispatch_log[13].size() == expected.size())
+      else report_error($sformatf("engine 13 dispatched %0d times after the pass, expected %0d",
+                                  dispatch_log[13].size(), expected.size()));
+    foreach (expected[i]) begin
+      if (i >= dispatch_log[13].size())
+        break;
+      if (dispatch_log[13][i] != expected[i]) begin
+        report_error($sformatf("dispatch %0d after the pass is partition %0d epoch %0d, expected partition %0d epoch %0d",
+                               i, dispatch_log[13][i] / 2, dispatch_log[13][i] % 2, expected[i] / 2, expected[i] % 2));
+        break;
+      end
+    end
+    logged_engines[13] = 0;
+    mask_case_counts(0, fillers.size() + 4, 1, "fillers, the pass and the tokens behind it");
+
+    // Words that the pass left alone
+    mask_case_tokens(partial, 1, '{6}, 1, 0, "6 completes {5,6} after the pass");
+    mask_case_tokens(outside, 0, '{2}, 1, 0, "2 completes {1,2} over word {1,3}");
+    check_counters(0);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     logic [63:0] entry;
@@ -2566,6 +2723,8 @@ module fathom_nx_tb;
     mask_drop_round_case();
     mask_superset_case(128 + 32, 5);
     mask_superset_case(36, 12);
+    mask_both_epochs_case(44, 6, 2, 61, 30);
+    mask_pass_case();
 
     end_checks();
     for (int port = 0; port < 4; port++)
