@@ -1379,15 +1379,18 @@ engine.
        pick, credit saturation, full fired-partition buffer, skid full and
        tok_ready low
    * - config
-     - the AXI map, table low and high words, mask writes against tokens, table
-       access during a queue stall, write and read in one cycle, SLVERR and the
-       response bound, credit writes against pulses and picks. Also mask writes
-       that drop slots from a partly filled arrival word of slice 0, with slots
-       in both halves: the next token inside the new mask fires and clears the
-       word even when its bit is set, tokens outside it are slot errors that
-       leave the word alone, and the next round and the other epoch behave as
-       usual. FIRES, SLOT_ERRORS and the dispatch and its latency are checked
-       after every step
+     - the AXI map, table low and high words, table access during a queue
+       stall, write and read in one cycle, SLVERR and the response bound, credit
+       writes against pulses and picks. Mask writes on slices 0 and 1 race the
+       token that completes a round, and either order fires the partition once.
+       Mask writes that leave a partly filled word holding the new mask fire it
+       at the write, in one epoch or both and straight after a power-up. Tokens
+       outside the new mask are slot errors, and the next round fires on its own
+       last token. Two such writes while the fired-partition buffer of slice 0
+       is full make the pass over the slice, after which each fires once in rank
+       order and no other partition fires. FIRES, SLOT_ERRORS and the dispatches
+       are checked after every step, and a write's fires by the eighth edge
+       after its B handshake
    * - resets
      - each reset alone and together at its minimum length, in mid-traffic, from
        a random start state, in each cycle of a transfer between the clocks, and
