@@ -249,6 +249,7 @@ module fathom_nx_tb;
     bit     optional;
     longint dead_from;
     bit     race;
+    bit     from_mask;     // fired by the re-evaluation after a mask write
   } fire_t;
 
   fire_t   fires [$];
@@ -261,6 +262,22 @@ module fathom_nx_tb;
   longint  last_dispatch_sample [16];
   longint  previous_dispatch_sample [16];
   longint  dispatches_after_event;
+  longint  last_token_latency;
+  longint  last_accept_sample [4];
+  longint  previous_accept_sample [4];
+
+  // Fires of the re-evaluation after a mask write, taken by the model when the pins take the high
+  // half, and their dispatches as seen
+  typedef struct {
+    int     partition;
+    bit     epoch;
+    longint sample;
+  } mask_dispatch_t;
+
+  int          mask_write_partition = -1;
+  logic [15:0] mask_write_address;
+  logic [63:0] mask_write_value;
+  mask_dispatch_t mask_dispatches [$];
 
   // ENGINES AND CREDITS
 
@@ -305,6 +322,7 @@ module fathom_nx_tb;
   int      race_token_id;
   logic [167:0] race_token;
   bit      race_seen;
+  longint  race_dispatch_sample;
 
   // Steady-state window of the throughput runs.
   longint  window_start = FOREVER;
@@ -479,10 +497,17 @@ module fathom_nx_tb;
     fire = fires[match];
     fires.delete(match);
     latency = (sample - 1) - fire.accept_sample;
-    assert (latency >= DISPATCH_FIRST_EDGE)
-      else report_error($sformatf("partition %0d dispatched at edge %0d after its token", partition, latency));
-    assert (fire.contended || latency <= DISPATCH_LAST_EDGE)
-      else report_error($sformatf("partition %0d dispatched at edge %0d without contention", partition, latency));
+    if (fire.race) begin
+      race_dispatch_sample = sample;
+    end else if (fire.from_mask) begin
+      mask_dispatches.push_back('{partition, epoch, sample});
+    end else begin
+      last_token_latency = latency;
+      assert (latency >= DISPATCH_FIRST_EDGE)
+        else report_error($sformatf("partition %0d dispatched at edge %0d after its token", partition, latency));
+      assert (fire.contended || latency <= DISPATCH_LAST_EDGE)
+        else report_error($sformatf("partition %0d dispatched at edge %0d without contention", partition, latency));
+    end
     if (!fire.contended) begin
       dispatch_latency_samples++;
       uncontended_by_port[partition / 128]++;
@@ -496,7 +521,7 @@ module fathom_nx_tb;
     end
     assert (sample < fire.dead_from)
       else report_error($sformatf("partition %0d dispatched after its fire was reset", partition));
-    if (!fire.race) begin
+    if (!fire.race && !fire.from_mask) begin
       assert (vw_state.exists(fire.token_id) && vw_state[fire.token_id] == VW_SEEN)
         else report_error($sformatf("partition %0d dispatched although its last value write was not seen", partition));
     end
@@ -578,6 +603,8 @@ module fathom_nx_tb;
 
     token_id = next_token_id++;
     port_accepts[port]++;
+    previous_accept_sample[port] = last_accept_sample[port];
+    last_accept_sample[port] = sample;
     if (sample >= window_start && sample < window_end)
       window_tokens++;
     assert (run_allowed)
@@ -591,8 +618,6 @@ module fathom_nx_tb;
       race_token = token;
       kind = TOKEN_GOOD;
       fired = 0;
-      fire = '{partition, token[144], sample, token_id, 1'b1, 1'b1, FOREVER, 1'b1};
-      fires.push_back(fire);
     end else begin
       kind = model.accept(port, token, fired);
     end
@@ -611,6 +636,7 @@ module fathom_nx_tb;
       fire.optional = fires_optional;
       fire.dead_from = FOREVER;
       fire.race = 0;
+      fire.from_mask = 0;
       engine = model.table_known(partition) ? int'(model.current_table(partition)[63:60]) : 0;
       fire.contended = fires.size() > 0 || axi_busy || sample < axi_last_end + 4 ||
                        !model.table_known(partition) || usable[engine] == 0 || engine_hold[engine];
@@ -896,6 +922,9 @@ module fathom_nx_tb;
       if ((axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1) ||
           (axi_arvalid && axi_arready === 1'b1))
         axi_taken_sample = sample;
+      if (axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1 && mask_write_partition >= 0 &&
+          axi_awaddr == mask_write_address)
+        mask_write_taken();
       if (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
         axi_valid_sample = sample;
       if ((axi_bvalid === 1'b1 && axi_bready) || (axi_rvalid === 1'b1 && axi_rready)) begin
@@ -979,9 +1008,41 @@ module fathom_nx_tb;
     axi_write(slice_address(slice, word) + 16'h4, value[63:32], expected);
   endtask
 
+  // The model re-evaluates the partition when the pins take the high half. The bench times these
+  // fires in the mask cases, so the latency checks for tokens leave them alone.
+  function automatic void mask_write_taken();
+    bit [1:0] fired;
+    int partition;
+    fire_t fire;
+    partition = mask_write_partition;
+    mask_write_partition = -1;
+    model.write_mask(partition, mask_write_value, fired);
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      if (!fired[epoch])
+        continue;
+      fire.partition = partition;
+      fire.epoch = epoch[0];
+      fire.accept_sample = sample;
+      fire.token_id = -1;
+      fire.contended = 1;
+      fire.optional = fires_optional;
+      fire.dead_from = FOREVER;
+      fire.race = 0;
+      fire.from_mask = 1;
+      fires.push_back(fire);
+    end
+  endfunction
+
   task automatic write_mask(input int partition, input logic [63:0] value);
-    write_slice(partition / 128, partition % 128, value, OKAY);
-    model.mask[partition] = value;
+    axi_write(slice_address(partition / 128, partition % 128), value[31:0], OKAY);
+    mask_write_address = slice_address(partition / 128, partition % 128) + 16'h4;
+    mask_write_value = value;
+    mask_write_partition = partition;
+    axi_write(mask_write_address, value[63:32], OKAY);
+    if (mask_write_partition >= 0) begin
+      mask_write_partition = -1;
+      model.mask[partition] = value;
+    end
   endtask
 
   task automatic read_slice(input int slice, input int word, output logic [63:0] value, input logic [1:0] expected);
@@ -2103,57 +2164,121 @@ module fathom_nx_tb;
     check_queues_empty();
   endtask
 
-  // A mask write against a token to the same partition: either order is allowed, and the
-  // slot error count tells which one the design took.
-  task automatic race_case(input int delay);
-    int partition;
+  // MASK WRITE AGAINST TOKENS
+
+  logic [31:0] mask_case_fires;          // counts after the last step of a mask case
+  logic [31:0] mask_case_slot_errors;
+
+  // A mask write that drops slot b races the token b that completes the word {a}. In either order
+  // the partition fires once and its word is left clear. Token first, b fires under the old mask.
+  // Write first, its re-evaluation fires {a} and b is a slot error, so SLOT_ERRORS tells which order
+  // the design took. A token taken RACE_CLEAR_EDGES or more before the high half was taken has its
+  // fire in FIRES by then and must come first, and one taken after the B handshake must come second.
+  localparam int RACE_CLEAR_EDGES = 8;
+  int    race_zone [3];
+  int    race_zone_mask_first [3];
+  string race_between;
+
+  task automatic race_case(input int partition, input int delay);
+    int slice;
     int slot_a;
     int slot_b;
+    logic [31:0] fire_count;
     logic [31:0] slot_errors;
     bit dispatched;
     bit mask_first;
+    longint taken;
+    longint answered;
+    int zone;
+    fire_t fire;
 
-    partition = 128 + 14;
+    slice = partition / 128;
     slot_a = 6;
     slot_b = 41;
     plan_mask[partition] = (64'd1 << slot_a) | (64'd1 << slot_b);
     write_mask(partition, plan_mask[partition]);
-    port_queue[1].push_back(token_for(partition, 0, slot_a));
+    mask_case_baseline(slice);
+    mask_case_tokens(partition, 0, '{slot_a}, 0, 0, $sformatf("slot a before the mask race at delay %0d", delay));
+
+    // Counts that missed are reported by the steps, and each delay is judged on its own
+    model.counters[slice].fires = mask_case_fires;
+    model.counters[slice].slot_errors = mask_case_slot_errors;
     wait_cycles(40);
 
+    // One fire whichever order is taken, so the race write leaves the model alone
+    fire = '{partition, 1'b0, sample, -1, 1'b1, 1'b0, FOREVER, 1'b1, 1'b0};
+    fires.push_back(fire);
     race_partition = partition;
     race_seen = 0;
+    race_dispatch_sample = -1;
     fork
-      write_mask(partition, 64'd1 << slot_a);
+      begin
+        write_slice(slice, partition % 128, 64'd1 << slot_a, OKAY);
+        taken = axi_taken_sample;
+        answered = axi_answer_sample;
+        model.mask[partition] = 64'd1 << slot_a;
+      end
       begin
         wait_cycles(delay);
-        port_queue[1].push_back(token_for(partition, 0, slot_b));
+        port_queue[slice].push_back(token_for(partition, 0, slot_b));
       end
     join
     wait_cycles(60);
     race_partition = -1;
 
+    assert (race_seen)
+      else report_error($sformatf("race token at delay %0d never accepted", delay));
     dispatched = 1;
     foreach (fires[i])
       if (fires[i].race)
         dispatched = 0;
-    axi_read(slice_address(1, 8'h82), slot_errors, OKAY);
-    model.counters[1].tokens++;
-    mask_first = (slot_errors == model.counters[1].slot_errors + 1);
-    if (mask_first) begin
-      model.counters[1].slot_errors++;
-      model.set_arrival(partition, 0, 64'd1 << slot_a);
-      assert (!dispatched)
-        else report_error("partition dispatched although its token was counted as a slot error");
-    end else if (slot_errors == model.counters[1].slot_errors) begin
-      model.counters[1].fires++;
-      model.set_arrival(partition, 0, 0);
-      assert (dispatched)
-        else report_error("partition completed before the mask write but never dispatched");
-    end else begin
+    axi_read(slice_address(slice, 8'h84), fire_count, OKAY);
+    axi_read(slice_address(slice, 8'h82), slot_errors, OKAY);
+    model.counters[slice].tokens++;
+    model.counters[slice].fires++;
+    assert (fire_count == model.counters[slice].fires)
+      else report_error($sformatf("FIRES %0d after a mask race, expected %0d", fire_count, model.counters[slice].fires));
+    mask_first = (slot_errors == model.counters[slice].slot_errors + 1);
+    if (mask_first)
+      model.counters[slice].slot_errors++;
+    else if (slot_errors != model.counters[slice].slot_errors)
       report_error($sformatf("slot errors %0d after a mask race, expected %0d or one more", slot_errors,
-                             model.counters[1].slot_errors));
-    end
+                             model.counters[slice].slot_errors));
+    model.set_arrival(partition, 0, 0);
+    assert (dispatched)
+      else report_error($sformatf("partition %0d not dispatched after a mask race at delay %0d", partition, delay));
+    mask_case_fires = fire_count;
+    mask_case_slot_errors = slot_errors;
+
+    // Order against the write as the pins show it
+    if (race_accept_sample + RACE_CLEAR_EDGES <= taken)
+      zone = 0;
+    else if (race_accept_sample > answered)
+      zone = 2;
+    else
+      zone = 1;
+    race_zone[zone]++;
+    race_zone_mask_first[zone] += mask_first;
+    if (zone == 0)
+      assert (!mask_first)
+        else report_error($sformatf("token taken at edge %0d, write taken at %0d, scored under the new mask",
+                                    race_accept_sample, taken));
+    if (zone == 2)
+      assert (mask_first)
+        else report_error($sformatf("token taken at edge %0d after the B handshake at %0d scored under the old mask",
+                                    race_accept_sample, answered));
+    if (zone == 1)
+      race_between = {race_between, $sformatf("%0d:%s ", race_accept_sample - taken, mask_first ? "write" : "token")};
+
+    // Write first, the re-evaluation fire; token first, the token's own fire
+    if (dispatched && mask_first)
+      assert (race_dispatch_sample > taken && race_dispatch_sample <= answered + 9)
+        else report_error($sformatf("re-evaluation fire of a mask race dispatched at sample %0d, write taken at %0d and answered at %0d",
+                                    race_dispatch_sample, taken, answered));
+    if (dispatched && !mask_first)
+      assert (race_dispatch_sample - 1 - race_accept_sample >= DISPATCH_FIRST_EDGE)
+        else report_error($sformatf("race token taken at edge %0d dispatched at sample %0d", race_accept_sample,
+                                    race_dispatch_sample));
     begin
       fire_t kept [$];
       foreach (fires[i])
@@ -2161,19 +2286,16 @@ module fathom_nx_tb;
           kept.push_back(fires[i]);
       fires = kept;
     end
-    // After a slot error the partition still holds slot a, so slot b completes it again
+
+    // The word is clear in either order, so slot b alone does not fire and slot a completes it
     plan_mask[partition] = (64'd1 << slot_a) | (64'd1 << slot_b);
     write_mask(partition, plan_mask[partition]);
-    if (!mask_first)
-      return;
-    port_queue[1].push_back(token_for(partition, 0, slot_b));
+    mask_case_tokens(partition, 0, '{slot_b}, 0, 0, $sformatf("slot b after the mask race at delay %0d", delay));
+    mask_case_tokens(partition, 0, '{slot_a}, 1, 0, $sformatf("slot a after the mask race at delay %0d", delay));
     wait_cycles(40);
   endtask
 
   // MASK CHANGE UNDER A PARTLY FILLED WORD
-
-  logic [31:0] mask_case_fires;
-  logic [31:0] mask_case_slot_errors;
 
   task automatic mask_case_counts(input int slice, input int fires_added, input int errors_added,
                                   input string step);
@@ -2224,57 +2346,313 @@ module fathom_nx_tb;
     mask_case_counts(slice, fires_added, errors_added, step);
   endtask
 
-  task automatic mask_case_write(input int partition, input logic [63:0] mask, input string step);
+  // A mask write and the epochs that its re-evaluation must fire, epoch 0 first. FIRES is read
+  // straight after the B handshake, and each dispatch must be launched by the eighth edge after it.
+  task automatic mask_case_write(input int partition, input logic [63:0] mask, input bit [1:0] fired_epochs,
+                                 input string step);
+    int slice;
+    int fires_added;
     longint dispatches_before;
+    longint answered;
+    slice = partition / 128;
+    fires_added = $countones(fired_epochs);
     dispatches_before = dispatch_count;
+    mask_dispatches.delete();
     write_mask(partition, mask);
-    wait_cycles(20);
-    assert (dispatch_count == dispatches_before)
-      else report_error($sformatf("%s: the mask write fired partition %0d", step, partition));
-    mask_case_counts(partition / 128, 0, 0, step);
+    answered = axi_answer_sample;
+    mask_case_counts(slice, fires_added, 0, step);
+    wait_cycles(DISPATCH_LAST_EDGE + 10);
+
+    begin
+      fire_t kept [$];
+      foreach (fires[i])
+        if (fires[i].partition == partition)
+          report_error($sformatf("%s: partition %0d epoch %0d fired at the mask write but was not dispatched", step,
+                                 partition, fires[i].epoch));
+        else
+          kept.push_back(fires[i]);
+      fires = kept;
+    end
+    assert (dispatch_count - dispatches_before == fires_added && mask_dispatches.size() == fires_added)
+      else report_error($sformatf("%s: %0d dispatches after the mask write, expected %0d", step,
+                                  dispatch_count - dispatches_before, fires_added));
+    foreach (mask_dispatches[i]) begin
+      assert (mask_dispatches[i].sample <= answered + 9)
+        else report_error($sformatf("%s: partition %0d epoch %0d dispatched at sample %0d, B handshake at edge %0d",
+                                    step, mask_dispatches[i].partition, mask_dispatches[i].epoch,
+                                    mask_dispatches[i].sample, answered));
+      if (i > 0)
+        assert (mask_dispatches[i].epoch > mask_dispatches[i - 1].epoch)
+          else report_error($sformatf("%s: epoch 1 dispatched ahead of epoch 0", step));
+    end
   endtask
 
-  // A mask write that drops slot c leaves the word {a,b} holding every bit of the new mask. The next
-  // token inside the mask fires it although its own bit is set.
-  task automatic mask_cover_case(input int partition, input bit epoch, input int a, input int b, input int c);
-    int slice;
-    slice = partition / 128;
-    write_table(partition, random_entry(7));
+  task automatic mask_case_baseline(input int slice);
     axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
     axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
-    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c));
+  endtask
+
+  task automatic mask_case_start(input int partition, input int engine);
+    write_table(partition, random_entry(engine));
+    mask_case_baseline(partition / 128);
+  endtask
+
+  function automatic logic [63:0] slots_mask(input int slots [$]);
+    logic [63:0] mask;
+    mask = '0;
+    foreach (slots[i])
+      mask[slots[i]] = 1;
+    return mask;
+  endfunction
+
+  // A mask write that drops slot c leaves the word {a,b} holding every bit of the new mask, so the
+  // write fires it. The next round starts from a cleared word.
+  task automatic mask_cover_case(input int partition, input bit epoch, input int a, input int b, input int c);
+    mask_case_start(partition, 7);
+    write_mask(partition, slots_mask('{a, b, c}));
     mask_case_tokens(partition, epoch, '{a, b}, 0, 0, "a, b under {a,b,c}");
     wait_cycles(40);
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b}");
-    mask_case_tokens(partition, epoch, '{a}, 1, 0, "a again under {a,b}");
+    mask_case_write(partition, slots_mask('{a, b}), epoch ? 2'b10 : 2'b01, "mask {a,b} over word {a,b}");
+    mask_case_tokens(partition, epoch, '{a}, 0, 0, "a after the fire under {a,b}");
+    mask_case_tokens(partition, epoch, '{b}, 1, 0, "b completes the round");
     mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
     mask_case_tokens(partition, !epoch, '{b, a}, 1, 0, "other epoch b, a");
-    check_counters(slice);
+    check_counters(partition / 128);
   endtask
 
-  // Dropping c and d leaves the word {a,b,c} with a bit outside the new mask. Tokens outside the mask
-  // are slot errors and the next one inside it fires.
+  // Dropping c and d leaves the word {a,b,c} with a bit outside the new mask, and the write fires
+  // it. Tokens outside the mask are slot errors, and the next round fires on its own last token.
   task automatic mask_outside_case(input int partition, input bit epoch, input int a, input int b, input int c,
                                    input int d);
-    int slice;
-    slice = partition / 128;
-    write_table(partition, random_entry(9));
-    axi_read(slice_address(slice, 8'h84), mask_case_fires, OKAY);
-    axi_read(slice_address(slice, 8'h82), mask_case_slot_errors, OKAY);
-    write_mask(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << c) | (64'd1 << d));
+    mask_case_start(partition, 9);
+    write_mask(partition, slots_mask('{a, b, c, d}));
     mask_case_tokens(partition, epoch, '{a, b, c}, 0, 0, "a, b, c under {a,b,c,d}");
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b), "mask {a,b} over word {a,b,c}");
+    mask_case_write(partition, slots_mask('{a, b}), epoch ? 2'b10 : 2'b01, "mask {a,b} over word {a,b,c}");
     mask_case_tokens(partition, epoch, '{d}, 0, 1, "d outside the new mask");
-    mask_case_tokens(partition, epoch, '{c}, 0, 1, "c outside the new mask and set in the word");
-    mask_case_tokens(partition, epoch, '{b}, 1, 0, "b again under {a,b}");
+    mask_case_tokens(partition, epoch, '{c}, 0, 1, "c outside the new mask");
+    mask_case_tokens(partition, epoch, '{b}, 0, 0, "b after the fire under {a,b}");
+    mask_case_tokens(partition, epoch, '{a}, 1, 0, "a completes the round");
     mask_case_tokens(partition, epoch, '{a, b}, 1, 0, "next round a, b");
 
     // With d wrongly set by the slot error, b would fire under {a,b,d}
     mask_case_tokens(partition, !epoch, '{a, a, d}, 0, 2, "other epoch a, a, d");
-    mask_case_write(partition, (64'd1 << a) | (64'd1 << b) | (64'd1 << d), "mask {a,b,d} over word {a}");
+    mask_case_write(partition, slots_mask('{a, b, d}), 2'b00, "mask {a,b,d} over word {a}");
     mask_case_tokens(partition, !epoch, '{b}, 0, 0, "other epoch b under {a,b,d}");
     mask_case_tokens(partition, !epoch, '{d}, 1, 0, "other epoch d under {a,b,d}");
-    check_counters(slice);
+    check_counters(partition / 128);
+  endtask
+
+  // Local partition 41 of slice 0 straight after a power-up. The write that drops slot 52 fires the
+  // open round {31,39}, and the next round fires on its own last token, not on its first.
+  task automatic mask_drop_round_case();
+    int partition;
+    partition = 41;
+    drain(2000);
+    power_down();
+    power_up();
+    load_masks();
+    mask_case_start(partition, 11);
+    write_mask(partition, slots_mask('{31, 39, 52}));
+    start_run();
+    wait_cycles(20);
+
+    mask_case_tokens(partition, 1, '{31, 39}, 0, 0, "31, 39 under {31,39,52}");
+    assert (last_accept_sample[0] - previous_accept_sample[0] == 1)
+      else report_error($sformatf("tokens 31 and 39 taken at edges %0d and %0d, not back to back",
+                                  previous_accept_sample[0], last_accept_sample[0]));
+    wait_cycles(40);
+    mask_case_write(partition, slots_mask('{31, 39}), 2'b10, "mask {31,39} over word {31,39}");
+    mask_case_tokens(partition, 1, '{52}, 0, 1, "52 dropped from the mask");
+    mask_case_tokens(partition, 1, '{31}, 0, 0, "next round 31");
+    wait_cycles(40);
+    last_token_latency = -1;
+    mask_case_tokens(partition, 1, '{39}, 1, 0, "next round completed by 39");
+    assert (last_token_latency == 11)
+      else report_error($sformatf("partition 41 completed by 39 dispatched at sample m+%0d, expected m+12",
+                                  last_token_latency + 1));
+    mask_case_tokens(partition, 1, '{39, 31}, 1, 0, "third round 39, 31");
+    mask_case_tokens(partition, 0, '{31, 39}, 1, 0, "epoch 0 31, 39");
+    check_counters(0);
+  endtask
+
+  // Arrived bits {23,26,43} hold every bit of the new mask {23,43} and one more, so the write fires
+  // them. Two rounds of 23, 43 then fire on 43 each, and 26 and 20 are slot errors. That is FIRES +3,
+  // SLOT_ERRORS +2 and three dispatches, and the word is left clear, which the last steps show.
+  task automatic mask_superset_case(input int partition, input int engine);
+    mask_case_start(partition, engine);
+    write_mask(partition, slots_mask('{20, 23, 26, 43}));
+    mask_case_tokens(partition, 0, '{23, 43, 26}, 0, 0, "23, 43, 26 under {20,23,26,43}");
+    mask_case_write(partition, slots_mask('{23, 43}), 2'b01, "mask {23,43} over word {23,26,43}");
+    mask_case_tokens(partition, 0, '{23}, 0, 0, "23 opens a round under {23,43}");
+    mask_case_tokens(partition, 0, '{43}, 1, 0, "43 completes the round");
+    mask_case_tokens(partition, 0, '{23}, 0, 0, "23 opens the second round");
+    mask_case_tokens(partition, 0, '{43}, 1, 0, "43 completes the second round");
+    mask_case_tokens(partition, 0, '{26, 20}, 0, 2, "26 and 20 outside {23,43}");
+
+    // A slot error that set its bit would fire {20,26}, and a stale 23 or 43 would show below
+    mask_case_write(partition, slots_mask('{20, 26}), 2'b00, "mask {20,26} over the cleared word");
+    mask_case_write(partition, slots_mask('{23, 43}), 2'b00, "mask {23,43} again");
+    mask_case_tokens(partition, 0, '{43}, 0, 0, "43 into the cleared word");
+    mask_case_tokens(partition, 0, '{23}, 1, 0, "23 completes the round");
+    mask_case_tokens(partition, 1, '{43, 23}, 1, 0, "other epoch 43, 23");
+    check_counters(partition / 128);
+  endtask
+
+  // Both epochs hold {a,b} when c is dropped, so the write fires epoch 0 and then epoch 1.
+  task automatic mask_both_epochs_case(input int partition, input int engine, input int a, input int b, input int c);
+    mask_case_start(partition, engine);
+    write_mask(partition, slots_mask('{a, b, c}));
+    mask_case_tokens(partition, 0, '{a, b}, 0, 0, "epoch 0 a, b under {a,b,c}");
+    mask_case_tokens(partition, 1, '{b, a}, 0, 0, "epoch 1 b, a under {a,b,c}");
+    mask_case_write(partition, slots_mask('{a, b}), 2'b11, "mask {a,b} over both epochs");
+    mask_case_tokens(partition, 1, '{a}, 0, 0, "epoch 1 a opens the next round");
+    mask_case_tokens(partition, 1, '{b}, 1, 0, "epoch 1 b completes it");
+    mask_case_tokens(partition, 0, '{b}, 0, 0, "epoch 0 b opens the next round");
+    mask_case_tokens(partition, 0, '{a}, 1, 0, "epoch 0 a completes it");
+    check_counters(partition / 128);
+  endtask
+
+  task automatic wait_port_stopped(input int port, input int cycles, input int limit);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < cycles && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      low = (tok_ready[port] === 1'b0) ? low + 1 : 0;
+    end
+    assert (low >= cycles)
+      else report_error($sformatf("tok%0d_ready never fell", port));
+  endtask
+
+  // Slice 0 fires for engine 13 at zero credits until its fired-partition buffer has no room. Two
+  // mask writes then leave the words of local partitions 120 and 121 holding their new masks, and
+  // the second turns the waiting re-evaluation into a pass over the slice. The fillers fire in rank
+  // order below 120, so the dispatch order is fixed: the fillers scored before the block, 120, 121,
+  // then the fillers that waited in the skid buffer and at the port, then the later tokens. The pass
+  // holds the skid head for 256 cycles, which is far longer than the buffer takes to drain.
+  task automatic mask_pass_case();
+    int first;
+    int second;
+    int partial;
+    int outside;
+    int late;
+    int fillers [$];
+    int expected [$];
+    int accepted_before;
+    int accepted;
+    int skid;
+    int depth;
+    logic [31:0] occupancy;
+    logic [31:0] fire_count;
+    logic [31:0] blocked_fires;
+
+    first = 120;
+    second = 121;
+    partial = 100;
+    outside = 102;
+    late = 96;
+    set_credits(13, 0);
+    engine_hold[13] = 1;
+    for (int local_index = 64; local_index <= 96; local_index++) begin
+      write_table(local_index, random_entry(13));
+      write_mask(local_index, 64'd1 << (local_index % 64));
+    end
+    write_table(first, random_entry(13));
+    write_table(second, random_entry(13));
+    write_table(partial, random_entry(13));
+    write_table(outside, random_entry(13));
+    axi_read(slice_address(0, 8'h84), mask_case_fires, OKAY);
+    axi_read(slice_address(0, 8'h82), mask_case_slot_errors, OKAY);
+
+    // Open rounds, and words that the pass must write back unchanged
+    write_mask(first, slots_mask('{10, 20, 30}));
+    write_mask(second, slots_mask('{11, 21, 31}));
+    write_mask(partial, slots_mask('{5, 6}));
+    write_mask(outside, slots_mask('{1, 2, 3}));
+    port_queue[0].push_back(token_for(first, 0, 10));
+    port_queue[0].push_back(token_for(first, 0, 20));
+    port_queue[0].push_back(token_for(second, 0, 11));
+    port_queue[0].push_back(token_for(second, 0, 21));
+    port_queue[0].push_back(token_for(partial, 1, 5));
+    port_queue[0].push_back(token_for(outside, 0, 1));
+    port_queue[0].push_back(token_for(outside, 0, 3));
+    wait_ports_empty(200);
+    wait_cycles(20);
+    mask_case_write(outside, slots_mask('{1, 2}), 2'b00, "mask {1,2} over word {1,3}");
+
+    // Fillers until the buffer has no room
+    logged_engines[13] = 1;
+    dispatch_log[13].delete();
+    accepted_before = port_accepts[0];
+    for (int local_index = 64; local_index < 96; local_index++)
+      for (int copy = 0; copy < 4; copy++) begin
+        port_queue[0].push_back(token_for(local_index, copy[0], local_index % 64));
+        fillers.push_back(2 * local_index + copy % 2);
+      end
+    wait_port_stopped(0, 60, 2000);
+    axi_read(slice_address(0, 8'h85), occupancy, OKAY);
+    depth = int'(occupancy[7:0]);
+    skid = int'(occupancy[15:8]);
+    accepted = int'(port_accepts[0] - accepted_before);
+    assert (depth >= 48 && depth <= 96 && occupancy[23:16] == 0)
+      else report_error($sformatf("slice 0 OCCUPANCY %h with engine 13 stopped", occupancy));
+    $display("mask pass: slice 0 buffer holds %0d fires and its skid buffer %0d tags, %0d of %0d fillers taken",
+             depth, skid, accepted, fillers.size());
+    axi_read(slice_address(0, 8'h84), blocked_fires, OKAY);
+    assert (blocked_fires == mask_case_fires + accepted - skid)
+      else report_error($sformatf("FIRES +%0d with %0d fillers taken and %0d in the skid buffer, expected +%0d",
+                                  blocked_fires - mask_case_fires, accepted, skid, accepted - skid));
+
+    // Both writes while there is no room. Neither fire may count before it has room.
+    write_mask(first, slots_mask('{10, 20}));
+    write_mask(second, slots_mask('{11, 21}));
+    axi_read(slice_address(0, 8'h85), occupancy, OKAY);
+    axi_read(slice_address(0, 8'h84), fire_count, OKAY);
+    assert (occupancy[7:0] == depth && occupancy[15:8] == skid && fire_count == blocked_fires)
+      else report_error($sformatf("OCCUPANCY %h and FIRES %0d after the mask writes without room, expected %0d, %0d and %0d",
+                                  occupancy, fire_count, depth, skid, blocked_fires));
+
+    // Tokens behind the pass see the new masks
+    port_queue[0].push_back(token_for(first, 0, 10));
+    port_queue[0].push_back(token_for(second, 0, 31));
+    port_queue[0].push_back(token_for(late, 0, 32));
+    port_queue[0].push_back(token_for(first, 0, 20));
+
+    for (int i = 0; i < accepted - skid; i++)
+      expected.push_back(fillers[i]);
+    expected.push_back(2 * first);
+    expected.push_back(2 * second);
+    for (int i = accepted - skid; i < fillers.size(); i++)
+      expected.push_back(fillers[i]);
+    expected.push_back(2 * late);
+    expected.push_back(2 * first);
+
+    grant(13, 15);
+    engine_hold[13] = 0;
+    wait_ports_empty(2000);
+    wait_fires_done(2000);
+    wait_cycles(20);
+    assert (dispatch_log[13].size() == expected.size())
+      else report_error($sformatf("engine 13 dispatched %0d times after the pass, expected %0d",
+                                  dispatch_log[13].size(), expected.size()));
+    foreach (expected[i]) begin
+      if (i >= dispatch_log[13].size())
+        break;
+      if (dispatch_log[13][i] != expected[i]) begin
+        report_error($sformatf("dispatch %0d after the pass is partition %0d epoch %0d, expected partition %0d epoch %0d",
+                               i, dispatch_log[13][i] / 2, dispatch_log[13][i] % 2, expected[i] / 2, expected[i] % 2));
+        break;
+      end
+    end
+    logged_engines[13] = 0;
+    mask_case_counts(0, fillers.size() + 4, 1, "fillers, the pass and the tokens behind it");
+
+    // Words that the pass left alone
+    mask_case_tokens(partial, 1, '{6}, 1, 0, "6 completes {5,6} after the pass");
+    mask_case_tokens(outside, 0, '{2}, 1, 0, "2 completes {1,2} over word {1,3}");
+    check_counters(0);
   endtask
 
   task automatic test_config();
@@ -2331,10 +2709,22 @@ module fathom_nx_tb;
 
     axi_random_ready = 0;
     for (int delay = 0; delay < 44; delay += 3)
-      race_case(delay);
+      race_case(128 + 14, delay);
+    for (int delay = 0; delay < 44; delay++)
+      race_case(14, delay);
+    $display("mask race: %0d tokens clearly before the write, %0d of them scored under the new mask; %0d after its B handshake, %0d under the new mask",
+             race_zone[0], race_zone_mask_first[0], race_zone[2], race_zone_mask_first[2]);
+    $display("mask race: between, token edge after the write was taken and the order taken: %s", race_between);
+    assert (race_zone[0] > 0 && race_zone[2] > 0)
+      else report_error("mask race missed the tokens clearly before or after the write");
 
     mask_cover_case(20, 1, 50, 9, 33);
     mask_outside_case(21, 0, 3, 45, 17, 58);
+    mask_drop_round_case();
+    mask_superset_case(128 + 32, 5);
+    mask_superset_case(36, 12);
+    mask_both_epochs_case(44, 6, 2, 61, 30);
+    mask_pass_case();
 
     end_checks();
     for (int port = 0; port < 4; port++)
