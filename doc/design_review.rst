@@ -27,7 +27,10 @@ back the margins that the spare cells cost, was reviewed from the requirements,
 the plan, release 1.3's records and flow and the locked limits (F1 to F5). The
 scoreboard's fire and slot-error rule of release 1.5, under which a word that
 holds every bit of a rewritten mask fires on the next token inside the mask, was
-reviewed from the requirements and the change (M1 and M2).
+reviewed from the requirements and the change (M1 and M2). Its successor, the
+re-evaluation of both epochs after every mask write, was reviewed from the
+requirements, the new specification and interface text and the RTL of the
+slice (V1 to V5).
 
 Found sound in the first review: the formats and the value-write parity, the
 value write at edge 8, the one-deep bypass, the dispatch latency, the merge and
@@ -457,14 +460,15 @@ of the commit that last changed this table, and passed.
        before b of that round arrives. Each later round of that partition and
        epoch then fires on the first token of the round after it.
      - serious
-     - None in the design. A mask write never fires a partition (*Fathom-NX
-       Ports and Registers*, section Requests that meet), and the fire on the
-       next token inside the mask is the specified outcome. The integration
-       notes ask for mask changes between rounds, or for a token of the open
-       round after the change.
+     - Every mask write re-evaluates its partition in epoch 0 and epoch 1, and
+       an epoch whose word holds every bit of the non-zero new mask fires at
+       the write (*Fathom-NX Specification*, section Re-evaluation after a mask
+       write). In the case above the open round fires at the write and the next
+       round fires on its own last token.
      - config
-     - passed (the next token inside the mask fires, FIRES +1 and
-       SLOT_ERRORS +0, and the next round fires normally)
+     - passed (partition 41 of slice 0: the open round fires at the write, FIRES
+       +1 and SLOT_ERRORS +0, the dropped slot 52 is a slot error and the next
+       round fires on its own last token 39, dispatched at sample m'+12)
    * - M2
      - The specification's text read as if a word that holds bits outside the
        new mask fires on the next token. Word {a, c} under the new mask {a, b}
@@ -475,6 +479,82 @@ of the commit that last changed this table, and passed.
      - config
      - passed (tokens outside the new mask are slot errors that leave the word,
        and a later mask that takes such a slot back fires only on its token)
+
+   * - V1
+     - The first mask write after power-up, before four tokens have passed the
+       skid buffer, takes the skid head's slot, which was never written, into
+       the re-evaluation. In a four-state simulation its decode is unknown in
+       every bit, so the arrival word, the fired-partition buffer, idle and
+       tok_ready go unknown, and the sequencer never leaves DRAIN.
+     - serious
+     - A re-evaluation takes slot 0 into the merge stage, so its decode stays
+       known.
+     - xcheck, config, powercycle
+     - passed (xcheck writes a mask before start, and on the RTL of eb90ecf
+       stops on the fired-partition buffer's overflow assertion)
+   * - V2
+     - With 63 of 64 buffer entries taken and both epochs holding the new mask,
+       the epoch 0 re-evaluation in the merge stage counts against the room and
+       the epoch 1 one waits for an entry to leave, so only one fire is counted
+       by the B handshake.
+     - minor
+     - The specification gives the timeline, and the interface the bound, only
+       when at most FIRE_DEPTH - 2 entries are taken at the write.
+     - config
+     - passed (the pass case holds slice 0's buffer full: neither write fires
+       until credits return, then each fires once in rank order)
+   * - V3
+     - Both fires of one write belong to one partition and so to one engine.
+       With one credit only the epoch 0 dispatch leaves within the bound.
+     - minor
+     - The bound asks for two credits on the engine when both epochs fire.
+     - config
+     - passed (one write fires epoch 0 and then epoch 1 with two credits on the
+       engine, both within the bound)
+   * - V4
+     - Two further mask writes during a pass gave 460 re-evaluation reads while
+       a token waited, against the 256 merge cycles of the text, and the
+       interface did not name the pass.
+     - minor
+     - A write during the pass extends it to 256 merge cycles after that
+       write, and the interface's rule for mask writes against tokens gives
+       the pass and its hold on the token port.
+     - config
+     - passed (tokens that waited behind the pass are scored under the new
+       masks, after the two fires)
+   * - V5
+     - The Scoreboard section said that a word holds only bits of its mask,
+       while a mask that drops an arrived slot leaves that bit in the word (old
+       mask {0, 1, 2}, word {0, 1}, new mask {0, 2}).
+     - minor
+     - The text says that a word never holds every bit of an unchanged mask.
+     - none (text)
+     - fixed in the text
+
+Found sound in the review of the re-evaluation: a mask write and a
+re-evaluation read never fall in one cycle, since both depend on the
+configuration request with opposite sense; a pass starts at the waiting
+partition and epoch and visits all 256; a token merged at the write lands
+before the re-evaluation reads its word, and a token right after a
+re-evaluation takes the bypass, a bypassed zero after a fire included; no
+insert finds the fired-partition buffer full; re-evaluation fires count in
+FIRES and never in SLOT_ERRORS; epoch 0 leaves before epoch 1; no dispatch
+comes before its token's value write; idle waits for a queued re-evaluation;
+a reset during a pass clears the queue and writes during clearing queue
+nothing; the count widths for FIRE_DEPTH 48, 64 and 96. A random model of the
+slice in 13 runs of 200,000 to 400,000 cycles, with every mask kind, both
+epochs, back-to-back writes, passes, reads during a pass and a reset in
+mid-traffic, showed no mismatch in fire, slot error or written word and no
+word left holding every bit of a non-zero mask. The timing of the new logic was
+estimated on a generic mapping with ideal wires: one 2:1 mux on the SRAM
+addresses, with over 450 ps of slack left at 1 GHz, and a parallel 64-input OR
+on the mask read data. Not reached by the review: the project's testbench and
+netlist simulations, placed timing, contention between slices and B handshakes
+with BREADY held low. A word left partly arrived from an earlier job without a
+power cycle now fires at the first mask write that it covers, where before it
+fired on the next token inside the mask. The specification clears every word
+at power-up and asks for power-downs only between rounds, so a job starts from
+cleared words.
 
 Found sound in the review of the decode change: the same decode of every
 address, the load condition and the write-over-read choice, no stale decode while

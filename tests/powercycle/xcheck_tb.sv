@@ -160,7 +160,9 @@ module xcheck_tb;
   endtask
 
   // SEQUENCE
-  // Both resets at their minimum length from an unknown start, then a power-up, and each reset alone.
+  // Both resets at their minimum length from an unknown start, then a power-up with a mask write before
+  // start, and each reset alone. The write comes before any token has passed the skid buffer, whose
+  // entries have no reset.
   logic [31:0] status;
 
   initial begin
@@ -178,6 +180,8 @@ module xcheck_tb;
       errors++;
       $display("ERROR sequencer did not reach ON, STATUS %h", status);
     end
+    axi_write(16'h4018, 32'h7);
+    axi_write(16'h401C, 32'h0);
     axi_write(16'h0000, 32'h3);
     repeat (20) @(negedge core_clk);
 
