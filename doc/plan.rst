@@ -1384,7 +1384,8 @@ engine.
        dispatch latency without contention
    * - errors
      - parity, partition and slot errors, zero masks, counter saturation and
-       clearing, DECERR
+       clearing, unused slice words reading 0 while the counters hold counts,
+       DECERR
    * - backpressure
      - full queues, zero and single credits (one engine with 1 entry and 1
        credit, 1 and 2, 2 and 1, picked back to back), credit pulse against a

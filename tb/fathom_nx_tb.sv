@@ -1600,6 +1600,8 @@ module fathom_nx_tb;
     int partition;
     logic [15:0] unmapped [$];
     int clear_order [5] = '{8'h84, 8'h82, 8'h80, 8'h83, 8'h81};
+    int unused_words [8] = '{8'h86, 8'h87, 8'h88, 8'h91, 8'hA2, 8'hB3, 8'hE4, 8'hFD};
+    logic [63:0] word;
     bring_up(10, 16, 4, 4);
 
     for (int port = 0; port < 4; port++) begin
@@ -1646,6 +1648,19 @@ module fathom_nx_tb;
     drain(6000);
     for (int port = 0; port < 4; port++)
       check_counters(port);
+
+    // Unused words of slice 0 while its counters hold counts
+    // Each word's low three bits pick a different counter or OCCUPANCY, so a register decode that
+    // drops the upper address bits reads non-zero here.
+    for (int address = 8'h80; address <= 8'h84; address++) begin
+      assert (model.counter_word(0, address) != 0)
+        else report_error($sformatf("slice 0 counter %h is zero before the unused words are read", address));
+    end
+    foreach (unused_words[i]) begin
+      read_slice(0, unused_words[i], word, OKAY);
+      assert (word === '0)
+        else report_error($sformatf("slice 0 word %h reads %h, expected 0", unused_words[i], word));
+    end
 
     // Mask writes leave the counters alone
     for (int port = 0; port < 4; port++) begin
