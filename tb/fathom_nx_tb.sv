@@ -3127,6 +3127,109 @@ module fathom_nx_tb;
     wait_status(4, 1, POWER_UP_CYCLES);
   endtask
 
+  // RE-EVALUATION FIRE IN DRAIN
+
+  // Engine 9 at zero credits holds 19 fires of local partition 100 of slice 1 (16 in its queue, two
+  // in the result buffer and one in slice 1's fire FIFO), so the orderly power-down waits in DRAIN.
+  // There a mask write to local partition 90 of slice 0 fires epoch 1 alone at its re-evaluation, and
+  // one credit pulse to engine 9, sent the given number of edges after the write's low half starts,
+  // frees slice 1's FIFO. The sequencer may close only once that fire has left the slice, so a write
+  // answered OKAY must have its fire counted while the clamps are open and dispatched once. A write
+  // that the closing clamps answer SLVERR may fire at most once.
+  localparam int DRAIN_ENGINE = 9;
+  localparam int DRAIN_FIRE_ENGINE = 2;
+  localparam int DRAIN_HOLD_PARTITION = 128 + 100;
+  localparam int DRAIN_MASK_PARTITION = 90;
+  localparam int DRAIN_HOLD_FIRES = 19;
+
+  task automatic drain_reevaluation_case(input int offset, output logic [1:0] response);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit completed;
+    int cycles;
+    int mask_fires;
+
+    engine_hold[DRAIN_ENGINE] = 1;
+    wait_cycles(8);
+    set_credits(DRAIN_ENGINE, 0);
+
+    power_up();
+    write_mask(DRAIN_HOLD_PARTITION, 64'd1 << 17);
+    write_mask(DRAIN_MASK_PARTITION, slots_mask('{5, 40}));
+    start_run();
+
+    // Held fires, and slot 5 of the epoch 1 round
+    for (int i = 0; i < DRAIN_HOLD_FIRES; i++)
+      port_queue[1].push_back(token_for(DRAIN_HOLD_PARTITION, i[0], 17));
+    port_queue[0].push_back(token_for(DRAIN_MASK_PARTITION, 1, 5));
+    wait_ports_empty(400);
+    wait_cycles(60);
+    axi_read_check(16'h0200 + 16'(DRAIN_ENGINE * 4), 16, OKAY);
+
+    axi_write(CTRL, 32'h0, OKAY);
+    run_allowed = 0;
+    wait_cycles(20);
+    axi_read(STATUS, status, OKAY);
+    assert (status[2:0] === 3'd5)
+      else report_error($sformatf("sequencer in state %0d with fires held in slice 1's FIFO", status[2:0]));
+
+    // Mask {5} and the release pulse
+    mask_dispatches.delete();
+    fork
+      begin
+        axi_write(slice_address(0, DRAIN_MASK_PARTITION), 32'h0000_0020, OKAY);
+        mask_write_address = slice_address(0, DRAIN_MASK_PARTITION) + 16'h4;
+        mask_write_value = 64'd1 << 5;
+        mask_write_partition = DRAIN_MASK_PARTITION;
+        axi_access(1, mask_write_address, 32'h0, response, data, completed);
+      end
+      begin
+        @(axi_started);
+        repeat (offset) @(posedge core_clk);
+        grant(DRAIN_ENGINE, 1);
+      end
+    join
+    if (mask_write_partition >= 0) begin
+      mask_write_partition = -1;
+      model.mask[DRAIN_MASK_PARTITION] = mask_write_value;
+    end
+
+    if (response === OKAY) begin
+      axi_read(STATUS, status, OKAY);
+      assert (status[2:0] === 3'd5)
+        else report_error($sformatf("release at offset %0d: sequencer in state %0d before slice 0's fire was merged",
+                                    offset, status[2:0]));
+      axi_read_check(slice_address(0, 8'h84), model.counter_word(0, 8'h84), OKAY);
+    end else begin
+      assert (completed && response === SLVERR)
+        else report_error($sformatf("release at offset %0d: mask write answered %0d", offset, response));
+      foreach (fires[i])
+        if (fires[i].from_mask)
+          fires[i].optional = 1;
+    end
+
+    // Credits back until the power-down completes
+    engine_hold[DRAIN_ENGINE] = 0;
+    grant(DRAIN_ENGINE, 4);
+    cycles = 0;
+    while (pwr_req !== 1'b0 && cycles < POWER_UP_CYCLES) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    assert (pwr_req === 1'b0)
+      else report_error($sformatf("release at offset %0d: power-down never completed", offset));
+    wait_fires_done(400);
+    drop_optional_fires();
+
+    // A fire still waiting was reported above
+    fires.delete();
+    wait_cycles(20);
+    mask_fires = mask_dispatches.size();
+    assert (response === OKAY ? mask_fires == 1 : mask_fires <= 1)
+      else report_error($sformatf("release at offset %0d: write answered %0d, partition %0d dispatched %0d times",
+                                  offset, response, DRAIN_MASK_PARTITION, mask_fires));
+  endtask
+
   task automatic test_power();
     int partitions [$];
     logic [31:0] data;
@@ -3134,6 +3237,8 @@ module fathom_nx_tb;
     int held;
     int fires_at_force;
     longint dispatched_before;
+    int last_refused;
+    int first_taken;
 
     bring_up(10, 16, 4, 4);
 
@@ -3241,6 +3346,28 @@ module fathom_nx_tb;
     end_checks();
     for (int port = 0; port < 4; port++)
       check_counters(port);
+
+    // Re-evaluation fire in DRAIN, one power cycle per release edge
+    power_down();
+    wait_fires_done(2000);
+    write_table(DRAIN_HOLD_PARTITION, random_entry(DRAIN_ENGINE));
+    write_table(DRAIN_MASK_PARTITION, random_entry(DRAIN_FIRE_ENGINE));
+    last_refused = -1;
+    first_taken = -1;
+    for (int offset = 6; offset <= 24; offset++) begin
+      logic [1:0] response;
+      drain_reevaluation_case(offset, response);
+      if (response === OKAY && first_taken < 0)
+        first_taken = offset;
+      if (response !== OKAY)
+        last_refused = offset;
+      $display("release at offset %0d: mask write answered %0d, partition %0d dispatched %0d times",
+               offset, response, DRAIN_MASK_PARTITION, mask_dispatches.size());
+    end
+    assert (last_refused >= 0 && first_taken > last_refused)
+      else report_error($sformatf("release sweep does not cross the close: last SLVERR at %0d, first OKAY at %0d",
+                                  last_refused, first_taken));
+    check_queues_empty();
   endtask
 
   // POWER LOSS
