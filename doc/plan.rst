@@ -1410,7 +1410,13 @@ engine.
    * - power
      - power-up and orderly power-down, masks loaded before CTRL.start, clamps
        opening only with empty fire FIFOs, a power cycle with one engine at zero
-       credits, forced power-down and FLUSHED
+       credits, forced power-down and FLUSHED. A mask write to slice 0 in DRAIN
+       fires epoch 1 alone at its re-evaluation while slice 1's fires, held
+       behind engine 9 at zero credits, keep DRAIN open. One credit pulse
+       releases them at each of 19 offsets around the write, with one power
+       cycle for each. A write answered OKAY must have its fire counted while
+       the sequencer stays in DRAIN and dispatched once, a write answered SLVERR
+       fires at most once, and the sweep must pass from SLVERR to OKAY
    * - pwrloss
      - pwr_good falling in ON with traffic at four core_clk phases, in RESET,
        in CLEAR, in DRAIN with fires held, and in each cycle of a mask read,
