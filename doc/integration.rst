@@ -25,7 +25,7 @@ Clocks
   35 ps setup and 8 ps hold uncertainty.
 * Both clock pins are on the north edge above the east column.
 
-With the 40 ps offset the layout of release 1.6 gives these worst slacks on the
+With the 40 ps offset the layout of release 1.7 gives these worst slacks on the
 crossing paths (sign-off parasitics of each grade, func mode, ``make
 crossing-margin``):
 
@@ -38,21 +38,22 @@ crossing-margin``):
      - Setup, SS, 1 GHz
      - Hold, FF
    * - cfg_clk to core_clk (request registers to core_clk registers)
-     - +230.8 ps
-     - +54.8 ps
-     - +29.6 ps
+     - +244.2 ps
+     - +68.2 ps
+     - +24.7 ps
    * - core_clk to cfg_clk (read data and responses to the AXI registers)
-     - +395.5 ps
-     - +219.5 ps
-     - +28.6 ps
+     - +412.6 ps
+     - +236.6 ps
+     - +22.0 ps
 
-The layout therefore tolerates 68.6 ps of offset at both grades, set by the hold
-of core_ack_reg into axi_bvalid_reg at FF. The flow repairs the crossings against
-60 ps of hold uncertainty, 12 ps over the sign-off constraints, so that every
-crossing keeps at least 15 ps of hold over the contract. The contract stays at
-40 ps. Release 1.5 tolerated 63.5 ps, release 1.4 70.0 ps, release 1.2 50 ps,
-and release 1.3, whose ERROR.queue_full flag was wired in metal from spare cells
-with no delay cell on its crossing, 44.9 ps.
+The layout therefore tolerates 62.0 ps of offset at both grades, set by the hold
+of core_read_data[23]_reg into axi_rdata[23]_reg at FF. The flow repairs the
+crossings against 60 ps of hold uncertainty, 12 ps over the sign-off
+constraints, so that every crossing keeps at least 15 ps of hold over the
+contract. The contract stays at 40 ps. Release 1.6 tolerated 68.6 ps, release
+1.5 63.5 ps, release 1.4 70.0 ps, release 1.2 50 ps, and release 1.3, whose
+ERROR.queue_full flag was wired in metal from spare cells with no delay cell on
+its crossing, 44.9 ps.
 
 Resets
 ======

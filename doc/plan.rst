@@ -1526,26 +1526,23 @@ These are known gaps of the verification, kept in view rather than hidden.
 
 * With revision 1.3's testbench, the slice's control mutant that inverts the
   remove select of the fired-partition buffer's shift (``remove ? after[i + 1] :
-  after[i]`` in nx_fire_buffer) survives all twelve runs. Release 1.2's
+  after[i]`` in nx_fire_buffer) survived all twelve runs. Release 1.2's
   testbench caught it in its backpressure run, which held fires in the buffer
   while older ones left. Revision 1.3's backpressure run spends that time on the
   queue-full cases and no longer removes an entry with newer ones behind it at
-  the moment the mutant matters. No run has been added for it. The slice's
-  control draw reads 17 of 20 (85%) from release 1.4 on, against 18 of 20.
+  the moment the mutant matters. No run has been added for it. The draw of the
+  scoreboard with its re-evaluation queue no longer holds this mutant.
 
-* Five mutants that survived the sign-off mutant runs cannot change any port
-  behaviour that the specification fixes. The slice clock gate's test enable
-  stuck at 1 adds edges only while the slice is held in reset. Bit 4 of the
-  fired-buffer count is always 0 when the idle test reads it, because idle also
-  needs every credit home. Idle missing pass-through stage 7 moves the power-down
-  by one cycle, and the value-write clamp's two-edge lag still passes that value
-  write. A lost reset on the stage-7 valid bit is shifted out before the clamps
-  open, and an inverted bit of the clear address still clears every word in 128
-  cycles.
-* No drawn mutant touches the scoreboard's fire term of release 1.5. Only the
-  config run's mask-write cases exercise it, and they were seen to fail on the
-  rule of release 1.4 and on two faults put in by hand (a fire also counted as a
-  slot error, and bits outside the mask written into the word).
+* Four mutants that survive the sign-off mutant runs of the re-evaluation's RTL
+  cannot change any port behaviour that the specification fixes. The slice clock
+  gate's test enable stuck at 1 adds edges only while the slice is held in reset.
+  Bit 4 of the fired-buffer count is always 0 when the idle test reads it,
+  because idle also needs every credit home. A pass-through valid bit set by
+  reset is shifted out before the clamps open, and an inverted bit of the clear
+  address still clears every word in 128 cycles.
+* In the RTL a token whose slot bit is already set fires when the word holds
+  every bit of the mask. After the re-evaluation no token finds such a word, so
+  no run reaches that case.
 * On pwr_good loss the bench prints FLUSHED but does not reconcile it against the
   fires. The exact account (dispatched, flushed and held) is checked only for the
   forced power-down.

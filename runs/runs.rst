@@ -870,3 +870,43 @@ is named in the last column.
      - 0
      - 1,555 um2
      - release
+   * - nx_slice
+     - re-evaluation after a mask write, release 1.6's flow (working build of 63461f1, THREADS=12)
+     - final; SIGNOFF PASS at both grades with --record
+     - +105.2 (850 MHz), +39.2 (1 GHz)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,103 um2, 55.11%, 274 HB4xp67
+     - scoreboard_reevaluation
+   * - fathom_nx
+     - the same flow on that slice (working build of 63461f1, THREADS=12)
+     - final; SIGNOFF PASS at both grades with --record; flat setup at 1 GHz +23.4
+     - +122.4 (850 MHz), +34.4 (1 GHz)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,491 um2, 599 HB4xp67
+     - scoreboard_reevaluation
+   * - nx_slice
+     - release 1.7: re-evaluation after a mask write (clean clone of 89f2f37)
+     - final; SIGNOFF PASS at both grades, in one make signoff
+     - +105.2 (850 MHz), +39.2 (1 GHz)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,103 um2, 55.11%, 274 HB4xp67
+     - release
+   * - fathom_nx
+     - release 1.7: release 1.6's flow on the release 1.7 slice (clean clone of 89f2f37)
+     - final; SIGNOFF PASS at both grades, in one make signoff; flat setup at 1 GHz +23.4
+     - +122.4 (850 MHz), +34.4 (1 GHz)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,491 um2, 599 HB4xp67
+     - release

@@ -128,3 +128,7 @@ Not checked on the way: the first layout's utilization and 850 MHz timing, and t
 timing. Release 1.5 missed the flat timing check at both grades. Release 1.6 changes the slice's scan chain and
 input cells and the top's clock trim for it (``runs/flat_scan_balance.rst``), and its figures are in the release
 record.
+
+The fire rule of this record still holds for tokens. Release 1.7 adds the re-evaluation of a partition after
+every mask write, so that a word which holds every bit of its new mask fires at the write
+(``runs/scoreboard_reevaluation.rst``).

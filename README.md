@@ -11,8 +11,8 @@ The block has two levels. The slice (`nx_slice`) is hardened once and placed fou
 rail VDD_X. The top (`fathom_nx`) stays on VDD and holds the fire merge, dispatch table, ready queues,
 AXI4-Lite configuration, power sequencer and the clamps on every slice output. One layout of each level
 serves both grades: the flow builds it at 1 GHz, and each grade signs it off with its own period. The table
-gives release 1.6, which has the scoreboard's revised fire rule in the RTL and both levels laid out again, and
-which a clean clone signed off at both grades in one run of `make signoff`.
+gives release 1.7, which re-evaluates a partition after every mask write and has both levels laid out again over
+that change, and which a clean clone signed off at both grades in one run of `make signoff`.
 
 ![Routed top level](runs/fathom_nx_route.png)
 
@@ -23,76 +23,71 @@ which a clean clone signed off at both grades in one run of `make signoff`.
 | Dispatch rate, port 0 alone, one-input masks | 1 per cycle | 1.00 | 1.00 | bench `single_port` |
 | Value write after acceptance | exactly 8 cycles | 8 in 9,264 of 9,264 | 8 in 9,264 of 9,264 (bench at 1.000 ns) | sign-off goals, `make latency` |
 | Dispatch after completing token, without contention | 9 to 14 cycles | 11 in 512 of 512 | 11 | `make latency`, sign-off goals |
-| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 (release 1.4: 25 ps at 1 GHz) | +107.4 ps | +41.4 ps | sign-off of each grade |
-| Slice hold slack, FF | >= 0 (release 1.4: 8 ps) | +9.0 ps | +9.0 ps | sign-off of each grade |
-| Top setup slack, SS | >= 0 (release 1.4: 25 ps in func at 1 GHz) | +129.7 ps (func), +136.0 ps (xoff), +980.7 ps (shift) | +31.0 ps (func), +31.0 ps (xoff), +804.7 ps (shift) | sign-off of each grade |
-| Top hold slack, every mode, FF | >= 0 (release 1.4: 8 ps) | +10.1 ps | +10.1 ps | sign-off of each grade |
-| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip (release 1.4: tolerate 55 ps) | tolerates 68.6 ps | tolerates 68.6 ps | `make crossing-margin` |
-| Flat timing across both levels | >= 0 (release 1.4: hold 5 ps, setup 20 ps at 1 GHz) | setup +119.2 ps, hold +9.0 ps | setup +29.1 ps, hold +9.0 ps | `make flat-timing` |
-| Slice clock arrival against the top's | within 30 ps (release 1.4: 15 ps, spread 10 ps) | -13.6 to -11.7 ps (SS), +10.5 to +11.5 ps (FF), spread 1.8 ps | same layout | `make flat-timing` |
-| Static IR drop, slice (VDD, VSS) | <= 0.5% | 0.34%, 0.41% | 0.40%, 0.48% | sign-off of each grade |
-| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% (release 1.4: VSS at 1 GHz 1.85%) | 1.61%, 1.17%, 1.48% | 1.89%, 1.38%, 1.74% | sign-off of each grade |
-| Power at the workload, TT | none | slice 18.5 mW, top 99.1 mW | slice 21.6 mW, top 116.2 mW | sign-off power |
-| Slice utilization | 53% (release 1.4: at most 55.6%, 466 hold-delay cells) | outline drawn at 53% at RTL freeze; the final layout reads 54.92% with 312 HB4xp67 | same layout | `make utilization` |
+| Slice setup slack, SS 0.63 V 100 C, 5% OCV | >= 0 (release 1.4: 25 ps at 1 GHz) | +105.2 ps | +39.2 ps | sign-off of each grade |
+| Slice hold slack, FF | >= 0 (release 1.4: 8 ps) | +9.1 ps | +9.1 ps | sign-off of each grade |
+| Top setup slack, SS | >= 0 (release 1.4: 25 ps in func at 1 GHz) | +122.4 ps (func), +123.5 ps (xoff), +991.4 ps (shift) | +34.4 ps (func), +35.5 ps (xoff), +815.4 ps (shift) | sign-off of each grade |
+| Top hold slack, every mode, FF | >= 0 (release 1.4: 8 ps) | +10.0 ps | +10.0 ps | sign-off of each grade |
+| Clock pin offset, cfg_clk against core_clk | 40 ps either way, held by the chip (release 1.4: tolerate 55 ps) | tolerates 62.0 ps | tolerates 62.0 ps | `make crossing-margin` |
+| Flat timing across both levels | >= 0 (release 1.4: hold 5 ps, setup 20 ps at 1 GHz) | setup +111.4 ps, hold +9.1 ps | setup +23.4 ps, hold +9.1 ps | `make flat-timing` |
+| Slice clock arrival against the top's | within 30 ps (release 1.4: 15 ps, spread 10 ps) | -10.2 to -8.7 ps (SS), +7.8 to +8.3 ps (FF), spread 1.5 ps | same layout | `make flat-timing` |
+| Static IR drop, slice (VDD, VSS) | <= 0.5% | 0.39%, 0.35% | 0.46%, 0.41% | sign-off of each grade |
+| Static IR drop, top (VDD, VDD_X, VSS) | <= 1.9% (release 1.4: VSS at 1 GHz 1.85%) | 1.40%, 1.17%, 1.48% | 1.64%, 1.38%, 1.74% | sign-off of each grade |
+| Power at the workload, TT | none | slice 18.5 mW, top 98.9 mW | slice 21.6 mW, top 116.0 mW | sign-off power |
+| Slice utilization | 53% (release 1.4: at most 55.6%, 466 hold-delay cells) | outline drawn at 53% at RTL freeze; the final layout reads 55.11% with 274 HB4xp67 | same layout | `make utilization` |
 | Channels between slices | <= 12 um | 8.10 um | same layout | `make utilization` |
-| Spare cells | every flip-flop within 20 um of a cluster | slice 8 clusters, 104 cells, largest distance 18.67 um; top 10 clusters, 142 cells, 19.05 um; none used | same layout | `make spares` |
+| Spare cells | every flip-flop within 20 um of a cluster | slice 8 clusters, 104 cells, largest distance 19.01 um; top 10 clusters, 142 cells, 19.05 um; none used | same layout | `make spares` |
 | SLVT share | <= 28% per level | slice 0.2%, top 0.0% | same layout | `make slvt-share` |
-| Slice cells | at most 27,000 (twice the first synthesis) | 13,164 synthesized | same | sign-off of nx_slice |
+| Slice cells | at most 27,000 (twice the first synthesis) | 13,344 synthesized | same | sign-off of nx_slice |
 | Top cells | at most 15,000 (twice the first synthesis) | 7,754 synthesized | same | sign-off of fathom_nx |
 | Slice outline, fixed at RTL freeze | at most 5,834.4 um2 (106.974 x 54.540 um) | 5,834.36 um2 | same | sign-off of nx_slice |
 | Top outline, fixed at RTL freeze | at most 40,604.7 um2 (164.538 x 246.780 um) | 40,604.69 um2 | same | sign-off of fathom_nx |
-| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100%; slice 93%, 85% | same | sign-off of each level |
+| Mutants caught, all and control | >= 85%, >= 70% | top 93%, 100%; slice 100%, 90% | same | sign-off of each level |
 | Coverage, lines and branches | >= 90% | top 100%, 98%; slice 100%, 100% | same | sign-off of each level |
 | DRC and LVS, both levels | no marker, no fault | none | none | sign-off of each level |
 | Power-cycle simulation on the final netlist | no unknown at top flops or outputs | pass (11 switch-offs, 6,417 samples, 0 unknown) | same netlist | `make powercycle` |
-| Scan shift through every chain | pattern out after chain length | pass, every chain of both levels, 1,625 top flip-flops checked (the new flag among them) | same netlist | `make scan-shift` |
-| Four-state reset simulation | no unknown control output | pass, 0 unknown | same RTL | `make xcheck` |
+| Scan shift through every chain | pattern out after chain length | pass, every chain of both levels, 1,625 top flip-flops checked | same netlist | `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass, 0 unknown in 347 samples, with a mask write before start | same RTL | `make xcheck` |
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review table
 in `doc/design_review.rst`, the integration notes in `doc/integration.rst` and the protocol models in
 `doc/models.rst`.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 has the flow and RTL of commit 87e8c99. The commits after it add records, documents, pictures and one
-corrected comment in the slice's clock script. It changes one rule of the slice's scoreboard and lays both levels
-out again over it. A token whose slot is in the partition's mask now fires the partition when the arrival word,
-with the token's bit set, holds every bit of the mask, and a firing token is never a slot error (*Fathom-NX
-Specification*, section Scoreboard). A mask write could leave a word that held the whole new mask, and under the
-old rule no token could then complete or clear it, so that partition and epoch never fired again until a
-power-down. Rounds without a mask write behave as before. The reference model and the scoreboard's Murphi model
-follow the new rule, and the testbench's config run has both cases of the fault, which fail on release 1.4's
-scoreboard (`runs/scoreboard_mask_write.rst`). Fire-rule review rows M1 and M2 are in the design review.
+Release 1.7 has the flow and RTL of commit 89f2f37. It changes the slice's scoreboard and lays both levels
+out again over it, with the flow of release 1.6. Every mask write now queues a re-evaluation of its partition in
+epoch 0 and then in epoch 1, ahead of the skid head. An epoch whose arrival word holds every bit of the non-zero
+new mask fires at the write, its word is cleared and its fire is dispatched like any other (*Fathom-NX
+Specification*, section Re-evaluation after a mask write). A write that dropped the slots still missing from an
+open round therefore fires that round at once, and the next round fires on its own last token. A second write while a re-evaluation waits for room in the fired-partition buffer turns the queue into one pass
+over all 256 partitions and epochs, so no waiting partition is lost. Tokens and rounds without a mask write behave
+as before.
 
-The layouts changed with it:
+The reference model, the scoreboard's Murphi model and the interface (*Fathom-NX Ports and Registers*, section
+Requests that meet) follow the same rule. The testbench's config run has both cases of the fault, the mask race
+on two slices, a write that fires both epochs and the pass with slice 0's buffer full, and every new check fails
+on release 1.6's scoreboard. The four-state reset check writes a mask before CTRL.start, since the change's review
+found that the first write after power-up took an unwritten skid entry's slot into the merge in that simulation.
+Review rows M1 and V1 to V5 are in the design review, and the run record is `runs/scoreboard_reevaluation.rst`.
 
-- Slice: the outline stays the one fixed at RTL freeze. Setup is repaired to 35 ps at every stage. The scan chain
-  is stitched again leaf by leaf once the clock tree stands, starting on the leaf with the earliest clock, and
-  scan_in meets its hold at the first flop through one BUFx2 instead of a 136 ps HB4xp67. Hold-delay cells behind
-  the configuration, control and scan inputs stand behind each input's port buffer. The routed ECO takes the
-  DRT-1231 fallback, which routes every data net again with the clock wires kept.
-- Top: the fire merge region and slice output buffers of commit 8a0e632 (`runs/fire_merge_region.rst`),
-  tile-line moves that keep a region's cells inside it, and a trim of the clock trunk in every ECO round on the
-  routed parasitics, between each knob's LVT and RVT twin, which brought the slices inside 15 ps of the top's
-  mean at both corners (`runs/flat_scan_balance.rst`).
+Both layouts come from release 1.6's flow on the new RTL. The slice's utilization went from 54.92% to 55.11% and
+its setup at 1 GHz from +41.4 ps to +39.2 ps, still on the rst_n input, and its routed ECO found nothing to repair.
+The top's hold repair put 97 HB4xp67 on the token inputs in the west strip against release 1.6's 661, so its VDD
+drop at 1 GHz fell from 1.89% to 1.64%. The flat setup at 1 GHz came down from +29.1 ps to +23.4 ps, on scan_in[2]
+into slice 0's first scan flop.
 
-A clean clone at 87e8c99, with the locked files beside it, ran `make signoff THREADS=12` into an empty build
-folder from 19:28 to 20:42, and make ended with exit status 0. It gave SIGNOFF PASS on nx_slice, fathom_nx,
-nx_slice_1ghz and fathom_nx_1ghz, the record check passing against the rows of 643db53, and every project check
+A clean clone at 89f2f37, with the locked files beside it, ran `make signoff THREADS=12` into an empty build
+folder from 00:51 to 02:17, and make ended with exit status 0. It gave SIGNOFF PASS on nx_slice, fathom_nx,
+nx_slice_1ghz and fathom_nx_1ghz, the record check passing against the rows of 5c9789d, and every project check
 passed at both grades: the floorplan check, the power-cycle, scan-shift and four-state reset simulations, flat
 timing, SLVT share, utilization, clock report, crossing margin, latency and spares. `signoff run --release` and
 `make handoff` ran afterwards in the same clone (`runs/release.rst`).
-
-The clean clone of b50b932 before it failed the record check on the top's cell area and, once the top's rows
-were recorded and make ran again, the power-cycle simulation, because the slice's scan chain then ended on a
-register without reset. Its flat setup at 1 GHz read +12.3 ps against the 20 ps margin. A clone of 643db53 was
-stopped during its build once that fault was found, and the trial build of 5657ecf read 1.96% of VDD drop at
-1 GHz (`runs/flat_scan_balance.rst`).
 
 ## Earlier releases
 
 | release | commit | content | record |
 |---|---|---|---|
+| 1.6 | 43d0369 | flow and RTL of 87e8c99: the slice's scan chain from its earliest clock leaf, input hold cells behind the port buffers, the top's clock trim on routed parasitics | `runs/release.rst`, `runs/flat_scan_balance.rst` |
 | 1.5 | 6ed4ae8 | the scoreboard's revised fire rule, both levels laid out again; flat timing open, and no clean clone's make signoff in one pass | `runs/release.rst`, `runs/scoreboard_mask_write.rst` |
 | 1.4 | 34b3c2d | revision 1.3 folded into the RTL, top clock trunk, slice SRAM clock feeds; the top's 1 GHz setup goal and the flat timing margins were open | `runs/release.rst`, `runs/top_clock_trunk.rst` |
 | 1.3 | e7ba812 | release 1.2 with the metal-only ECO that adds ERROR.queue_full | `runs/eco_queue_full.rst` |
@@ -128,32 +123,30 @@ grade beside the shared views. These changes brought it to the sign-off command'
   slice clock gates are ICGx5, and each slice's scan input is driven by a BUFx6f. This closed the flat timing
   check (`runs/flat_timing_clock.rst`).
 
-The cfg_clk to core_clk contract stays at 40 ps for both grades. Release 1.6's layout tolerates 68.6 ps, set by the
+The cfg_clk to core_clk contract stays at 40 ps for both grades. Release 1.7's layout tolerates 62.0 ps, set by the
 hold side of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, section Clocks).
 
 ## What stays open
 
-- Mask writes during traffic: a mask changed while a round of its partition is partly arrived fires that round
-  on the next token inside the new mask, which may belong to the next round, and the rounds of that partition
-  and epoch then stay one token out of step (review row M1). The integration notes ask for mask changes between
-  rounds.
 - The trunk's tracks are not reserved before placement as planned. The trunk is routed after the global route's
   repairs, since routed first it read as ideal wires in every later estimate, so global route counts its demand on
   the stock layers (`runs/top_clock_trunk.rst`).
 - The slice's Liberty has its input constraints for an ideal edge at the pin, so the top alone reads paths into
   a slice more hopefully than the flat timing: +35.2 ps against +12.3 ps at 1 GHz in the clone of b50b932, on a
-  cfg_clk to core_clk path into slice 3. Release 1.6 reads +29.1 ps flat, but the margin rests on how the top's
-  hold repair lays out those paths. A slow view written at the top's 80 ps edge closed most of that gap in a
+  cfg_clk to core_clk path into slice 3. Release 1.7 reads +23.4 ps flat, on scan_in[2] into slice 0's first
+  scan flop, and that margin rests on how the hold repairs of both levels lay out such paths. A slow view written at the top's 80 ps edge closed most of that gap in a
   probe (`runs/flat_scan_balance.rst`), and no layout uses it yet.
 - The top's hold repair on the 168 token inputs sits at the edge of its margin, so a few picoseconds of the tree
-  stage's estimate decide whether each input takes an HB4xp67 in the west strip. The clones of this work put 655
-  and 661 such cells there against release 1.5's 401, and the strip's VDD drop at 1 GHz is 1.89% against 1.9%.
+  stage's estimate decide whether each input takes an HB4xp67 in the west strip. Release 1.7's layout put 97 such
+  cells there, against 661 in release 1.6 and 401 in release 1.5, and nothing in the flow sets that count on
+  purpose. The top's VDD drop at 1 GHz fell from 1.89% to 1.64% with it.
 - Both levels' routed ECOs can stop with DRT-1231 on a pin that the ECO did not touch. The top moves cells off the
   router's tile lines after placement, the slice does not, and both then route every data net again with the
-  clock wires kept. Release 1.6's slice took that fallback.
-- Margins that are still thin: the top's VDD drop at 1 GHz (1.89% against 1.9%), the slice's VSS drop at 1 GHz
-  (0.48% against 0.5%), the slice's hold (+9.0 ps) and the top's (+10.1 ps), and the slices' clock arrival at SS
-  (-13.6 ps against 15 ps).
+  clock wires kept. Neither level of release 1.7 took that fallback: the slice's ECO found no endpoint under its
+  margins and left the database unchanged.
+- Margins that are still thin: the flat setup at 1 GHz (+23.4 ps against 20 ps), the slice's VDD drop at 1 GHz
+  (0.46% against 0.5%), the slice's hold (+9.1 ps) and the top's (+10.0 ps), the slices' clock arrival at SS
+  (-10.2 ps against 15 ps) and the crossing tolerance (62.0 ps against 55 ps).
 - Every figure that passes through an SRAM rests on the kit's typical-only views and is an estimate, and the
   GDS holds stand-in cells for the SRAMs, which the real layout replaces by cell name (*Fathom-NX Integration
   Notes*, section SRAM layout). The merged GDS must be checked again.
@@ -161,10 +154,10 @@ hold side of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, se
   logic and are tested and proved as such.
 - The rebuilds repeat exactly on machines of this kind at the pinned thread counts. No run has tested another
   thread count or another tool version.
-- Surviving mutants (two in the top's run, five in the slice's) cannot change any behaviour that the specification
-  fixes. No drawn mutant touches the new fire term, which only the config run's cases and two faults put in by
-  hand exercise. These and the other known gaps of the verification, among them the stale-head case that only the
-  proof catches, are listed in the specification, section Listed weaknesses.
+- Surviving mutants (two in each level's run) cannot change any behaviour that the specification fixes. The
+  draws of release 1.7 hold mutants of the re-evaluation queue, all caught. These and the other known gaps of the
+  verification, among them the stale-head case that only the proof catches, are listed in the specification,
+  section Listed weaknesses.
 - No chip-level DRC, LVS or timing has read the hand-off views. The checks made on each view are listed in the
   integration notes, section Hand-off views.
 
