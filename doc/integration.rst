@@ -422,9 +422,9 @@ committed SDC gave on the final database when the plain SDC was written
 (compared to 0.001 ps). We made it fail once for each of these causes on altered
 copies of a slice SDC.
 
-The table gives the worst slack of ``make handoff`` in the clean rebuild of
-release 1.0 (commit ae8e6ae), in ps, which is the same for the committed and the
-plain SDC of every mode and corner.
+The table gives the worst slack of ``make handoff`` at 850 MHz in the clean clone
+of release 1.7 (commit 89f2f37), in ps, which is the same for the committed and
+the plain SDC of every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -438,45 +438,46 @@ plain SDC of every mode and corner.
      - Hold TT
      - Hold FF
    * - fathom_nx func
-     - 19.027
-     - 153.803
-     - 219.590
-     - 29.314
-     - 17.665
-     - 3.746
+     - 122.378
+     - 239.726
+     - 297.339
+     - 30.969
+     - 17.962
+     - 10.019
    * - fathom_nx xoff
-     - 19.027
-     - 203.421
-     - 286.766
-     - 29.314
-     - 17.665
-     - 3.746
+     - 123.503
+     - 254.419
+     - 323.640
+     - 30.969
+     - 17.962
+     - 10.019
    * - fathom_nx shift
-     - 941.963
-     - 1010.084
-     - 1046.798
-     - 29.314
-     - 17.665
-     - 8.065
+     - 991.426
+     - 1048.155
+     - 1079.417
+     - 30.969
+     - 17.962
+     - 10.019
    * - nx_slice func
-     - 57.779
-     - 169.225
-     - 222.030
-     - 28.523
-     - 15.330
-     - 3.570
+     - 105.208
+     - 200.225
+     - 244.263
+     - 31.118
+     - 19.174
+     - 9.093
    * - nx_slice shift
-     - 4581.780
-     - 4693.226
-     - 4746.031
-     - 28.523
-     - 15.330
-     - 3.570
+     - 4629.209
+     - 4724.226
+     - 4768.262
+     - 31.118
+     - 19.174
+     - 9.093
 
-check_setup on the plain SDC files of SS lists pwr_req in func and xoff, which
-has a set_max_delay bound and no output delay, and in shift 1,584 endpoints that
-scan_en deselects or holds behind open clock gates, which plain OpenSTA leaves
-untimed. The slice's files give no entry. Sign-off counts none.
+On the views of release 1.0 (commit ae8e6ae), check_setup on the plain SDC files
+of SS listed pwr_req in func and xoff, which has a set_max_delay bound and no
+output delay, and in shift 1,584 endpoints that scan_en deselects or holds behind
+open clock gates, which plain OpenSTA leaves untimed. The slice's files gave no
+entry. Sign-off counts none.
 
 We ran the checks below by hand on the views of ``make handoff`` at commit
 cba111c.
