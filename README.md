@@ -134,8 +134,9 @@ hold side of the core_clk to cfg_clk crossing (*Fathom-NX Integration Notes*, se
 - The slice's Liberty has its input constraints for an ideal edge at the pin, so the top alone reads paths into
   a slice more hopefully than the flat timing: +35.2 ps against +12.3 ps at 1 GHz in the clone of b50b932, on a
   cfg_clk to core_clk path into slice 3. Release 1.7 reads +23.4 ps flat, on scan_in[2] into slice 0's first
-  scan flop, and that margin rests on how the hold repairs of both levels lay out such paths. A slow view written at the top's 80 ps edge closed most of that gap in a
-  probe (`runs/flat_scan_balance.rst`), and no layout uses it yet.
+  scan flop, and that margin rests on how the hold repairs of both levels lay out such paths. A slow view
+  written at the top's 80 ps edge closed most of that gap in a probe (`runs/flat_scan_balance.rst`), and no
+  layout uses it yet.
 - The top's hold repair on the 168 token inputs sits at the edge of its margin, so a few picoseconds of the tree
   stage's estimate decide whether each input takes an HB4xp67 in the west strip. Release 1.7's layout put 97 such
   cells there, against 661 in release 1.6 and 401 in release 1.5, and nothing in the flow sets that count on
